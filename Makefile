@@ -88,7 +88,7 @@ VIEWS := $(FLOW_BUILD)/views
 VIEW_SOURCE := $(FLOW_BUILD)/7_eco.odb
 
 $(VIEWS)/views.sha: $(VIEW_SOURCE) $(FLOW_BUILD)/7_eco.gds FORCE
-	$(call stamp,flow/scripts/views.tcl flow/scripts/extract.tcl constraints/tsurugi_pss.views.sdc $(VIEW_SOURCE),)
+	$(call stamp,flow/scripts/views.tcl flow/scripts/extract.tcl flow/scripts/netlist.tcl constraints/tsurugi_pss.views.sdc $(VIEW_SOURCE),)
 
 $(VIEWS)/$(DESIGN)_ss.lib: $(VIEWS)/views.sha
 	@mkdir -p $(FLOW_BUILD)/logs

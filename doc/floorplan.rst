@@ -200,8 +200,9 @@ of every row, so no cell is more than 12.5 um from a tap in its row.
 Power grid
 ----------
 
-The grid has M1 rails under the rows and a mesh of M9 and M8 straps. Signals
-keep M1 to M7.
+The grid has M1 rails under the rows, each with an M2 rail over it, and a mesh
+of M9 and M8 straps. Signals keep M1 to M7; the M2 rails take one M2 track
+on each row boundary.
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +212,10 @@ keep M1 to M7.
      - Where
    * - M1
      - 0.018 um rails on every row boundary
+     - Standard cell rows
+   * - M2
+     - 0.018 um rails over the M1 rails, joined to them by V1 cuts along
+       their length
      - Standard cell rows
    * - M9
      - 1.6 um vertical straps, one of each net every 8 um, block pins
@@ -222,7 +227,12 @@ keep M1 to M7.
 The M9 pitch puts a strap of each net over even the 8.36 um register files.
 M8 straps stay over the macros: an M8 strap across the rows would sit between
 the rails and M9 and cut every rail of the other net beneath it off from the
-grid. The rails and the macros' M4 rails reach M9 through stacked vias only,
+grid. The M2 rails follow the platform's own grid: in the first pass
+(runs/first-pass.rst) the stacks landed on the M1 rails through M2 pads of
+their own, which left those V1 cuts without an M2 end-cap, and the router put
+signal V1 cuts on the next M2 track within 30 nm of their corners (83 markers
+of V1.S.3). On a rail every cut has its end-cap. The rails and the macros' M4
+rails reach M9 through stacked vias only,
 so there are no straps on M5 to M7 over the macros. Each stack is two cuts wide
 to leave most of the tracks under a strap free, and its cuts stand 114 nm apart,
 because the default arrays break the spacing rules of V6 and V8. The kit gives

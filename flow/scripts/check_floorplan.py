@@ -32,7 +32,7 @@ PIN_SIDES = [
 ]
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 STRAP_LAYERS = {"M8", "M9"}
-RAIL_LAYERS = {"M1"}
+RAIL_LAYERS = {"M1", "M2"}
 SCAN_CHAINS = 8
 SLOT_DISTANCE_UM = 1.0
 

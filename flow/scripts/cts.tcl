@@ -186,6 +186,14 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $design_sdc
 
+# port registers
+# The port budgets count from the mean arrival, so the registers on port paths that the tree clocks
+# early get a clock buffer each leaf net (flow/scripts/port_balance.tcl), and the SDC is read again for
+# the mean that follows. The ECO stage repeats this on extracted wires.
+source flow/scripts/port_balance.tcl
+balance_port_registers
+read_sdc $design_sdc
+
 # The flow leaves scan_en free so that the shift paths get hold repair too. Sign-off's modes hold it by
 # case analysis.
 unset_case_analysis [get_ports scan_en]

@@ -5,8 +5,10 @@ source flow/scripts/platform.tcl
 source flow/scripts/timing_summary.tcl
 source flow/scripts/extract.tcl
 source flow/scripts/stream_gds.tcl
+source flow/scripts/netlist.tcl
 source flow/scripts/port_balance.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
 
@@ -60,14 +62,80 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $early_ports ==
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 5
   set_dont_use $hold_cells
-  detailed_placement
 
-  # rerouting
-  # Every net on a cell that is new, resized or moved loses its wires and is routed again.
-  set touched {}
+  # legalization
+  # Cells that the repair left as they were are locked, so that only new and resized cells move, with a
+  # site of room on each side as in placement.
+  set locked {}
+  set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      lappend moving [$inst getName]
+    }
+  }
+  if {[llength $moving]} {
+    set_placement_padding -instances [lmap name $moving {sta::find_instance $name}] -left 1 -right 1
+  }
+  detailed_placement
+  if {[llength $moving]} {
+    set_placement_padding -instances [lmap name $moving {sta::find_instance $name}] -left 0 -right 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # rerouting
+  # Every net on a cell that is new, resized or moved loses its wires and is routed again, and so does
+  # every net on a cell within a micron of one, whose pin access the new neighbour can change.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  set bin [expr {5 * $dbu}]
+  set halo $dbu
+  set bins {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend bins $bx,$by $inst
+      }
+    }
+  }
+  set near {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $bins $bx,$by] {
+          set obox [$other getBBox]
+          if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+            dict set near [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  set touched {}
+  foreach inst [concat $changed [dict values $near]] {
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -83,16 +151,53 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $early_ports ==
       dict set touched [$net getName] $net
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  proc destroy_wires {nets} {
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
   }
-  puts "ECO: [dict size $touched] nets to route again"
+  destroy_wires [dict values $touched]
+  puts "ECO: [llength $changed] cells new, resized or moved, [dict size $near] cells beside them, [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-  detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+
+  # The router stops with DRT-1231 when a pin of a net that kept its wires has lost its access points.
+  # Its message names the pin only in the log: that pin's cell then loses the wires of all its nets, and
+  # the router starts again, up to five times; after that, or without a pin, every signal and clock net
+  # loses its wires and keeps its guides.
+  set log_file [file join $build logs eco.log]
+  set attempt 0
+  while {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    incr attempt
+    if {![string match *DRT-1231* $message] || $attempt > 6} {
+      error "ECO detailed routing, attempt $attempt: $message"
+    }
+    set pin ""
+    if {$attempt <= 5 && [file readable $log_file]} {
+      set channel [open $log_file]
+      foreach {-> found} [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]] {
+        set pin $found
+      }
+      close $channel
+    }
+    set inst [expr {$pin eq "" ? "NULL" : [$block findInst [string map {\\ {}} [file dirname $pin]]]}]
+    if {$inst ne "NULL"} {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          lappend nets $net
+        }
+      }
+      puts "ECO: $pin has no access point; [llength $nets] nets of [$inst getName] lose their wires (attempt $attempt)"
+    } else {
+      set nets [lmap net [$block getNets] { expr {[$net getSigType] in {SIGNAL CLOCK} ? $net : [continue]} }]
+      puts "ECO: a pin has no access point; every signal and clock net loses its wires (attempt $attempt)"
+    }
+    destroy_wires $nets
+  }
   filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
   global_connect
   check_placement -verbose
@@ -101,13 +206,14 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $early_ports ==
 # ECO database
 write_db $build/7_eco.odb
 write_def $build/7_eco.def
-set physical_only {}
-foreach master [get_lib_cells {*/FILLER* */TAPCELL* */DECAP*}] {
-  lappend physical_only [get_name $master]
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $build/7_eco.v
+write_netlist $build/7_eco.v
 write_sdc $build/7_eco.sdc
-stream_gds $build/7_eco.def $build/7_eco.gds
+# The whole trace is printed if streaming fails, since one ECO run stopped here on an argument count
+# that this call does not give.
+if {[catch {stream_gds $build/7_eco.def $build/7_eco.gds} message]} {
+  puts $::errorInfo
+  error $message
+}
 
 # parasitics of the final layout, for the own power and clock reports, which also give its timing
 # Extracted after the database is written, since extraction drops the router's patches.

@@ -4,6 +4,7 @@ set checkpoint 5_route.odb
 source flow/scripts/platform.tcl
 source flow/scripts/timing_summary.tcl
 source flow/scripts/stream_gds.tcl
+source flow/scripts/netlist.tcl
 source flow/scripts/extract.tcl
 set block [ord::get_db_block]
 set build $::env(FLOW_BUILD)
@@ -28,11 +29,7 @@ report_design_area
 # Written ahead of extraction, which drops the router's patches.
 write_db $build/6_final.odb
 write_def $build/6_final.def
-set physical_only {}
-foreach master [get_lib_cells {*/FILLER* */TAPCELL* */DECAP*}] {
-  lappend physical_only [get_name $master]
-}
-write_verilog -remove_cells [lsort -unique $physical_only] $build/6_final.v
+write_netlist $build/6_final.v
 
 # parasitics
 # The kit has one set of extraction rules, so both corners read the same SPEF.

@@ -1,4 +1,4 @@
-# Power grid: M1 rails and an M8/M9 mesh that reaches the macros through via stacks
+# Power grid: M1 and M2 rails and an M8/M9 mesh that reaches the macros through via stacks
 
 set checkpoint 2_floorplan.odb
 source flow/scripts/platform.tcl
@@ -12,12 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
 # M9 carries one strap of each net every 8 um, so even the 8.36 um register files get both supplies.
-# Stacks from M9 to the rails are two cuts wide to leave most of the vertical tracks under a strap free.
-# Their cuts stand 114 nm apart: the default arrays break the spacing rules of V6 (45 nm) and V8.
+# Each M1 rail has an M2 rail over it, joined along its length as in the platform's own grid. A stack
+# that landed its V1 on an M2 pad of its own left that cut without an M2 end-cap, and the router put
+# signal V1 cuts on the next track within 30 nm of its corner (V1.S.3, first pass); on the rail every
+# cut has its end-cap.
+# Stacks from M9 to the M2 rails are two cuts wide to leave most of the vertical tracks under a strap
+# free. Their cuts stand 114 nm apart: the default arrays break the spacing rules of V6 (45 nm) and V8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -snap_to_grid
-add_pdn_connect -grid core -layers {M1 M9} -max_columns 2 -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # macro grid
 # M8 straps stay over the macros: one across the rows would cut every rail of the other net beneath it off

@@ -8,16 +8,63 @@ file mkdir $reports
 # lane registers
 source flow/scripts/slice_place.tcl
 
+# port buffers
+# Each data and control port gets a buffer of its own, so that the integrator's driver and load see one
+# known pin and the logic sees one known load. A port whose net already joins a single buffer or
+# inverter keeps it. The clock has its tree, and the scan ports get their buffers when the chains are
+# stitched.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set port [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|scan_.*)$} $port]} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  regsub -all {[][]} $port _ stem
+  set buffer [odb::dbInst_create [ord::get_db_block] $port_buffer_master port_buffer_$stem]
+  set inner [odb::dbNet_create [ord::get_db_block] port_buffer_${stem}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  incr port_buffers
+}
+puts "Port buffers: $port_buffers"
+
 # global placement
 set_placement_padding -global -left 1 -right 1
+# The sliced registers keep their slots, where a tap can push a register against its neighbour or the
+# tap itself, so neither takes padding.
+set_placement_padding -masters TAPCELL_ASAP7_75t_R -left 0 -right 0
+set sliced_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[odb::dbStringProperty_find $inst slice_master] ne "NULL"} {
+    lappend sliced_cells [sta::find_instance [$inst getName]]
+  }
+}
+set_placement_padding -instances $sliced_cells -left 0 -right 0
 global_placement -timing_driven -routability_driven -density 0.6
 write_db $::env(FLOW_BUILD)/4_gpl.odb
 
-# Detailed placement also legalizes the sliced registers, which repair may have resized, and fixes them again.
+# Detailed placement also legalizes the sliced registers that repair has resized, and fixes them again.
+# The others stay fixed in their slots: freed, they were moved aside for new buffers.
 proc legalize {} {
   set sliced {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[odb::dbIntProperty_find $inst slice_slot_x] ne "NULL"} {
+    set master [odb::dbStringProperty_find $inst slice_master]
+    if {$master ne "NULL" && [$master getValue] ne [[$inst getMaster] getName]} {
       lappend sliced $inst
       $inst setPlacementStatus PLACED
     }

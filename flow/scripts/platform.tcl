@@ -58,3 +58,8 @@ if {[info exists checkpoint]} {
 
 # cells kept out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+# Flops, latches and clock gates stay LVT, as the plan gives them, so that repair does not swap their
+# threshold voltage (the first pass ended with 9 RVT or SLVT flops).
+foreach vt {R SL} {
+  set_dont_use [list SDF*_ASAP7_75t_$vt DFF*_ASAP7_75t_$vt ASYNC_DFF*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt ICG*_ASAP7_75t_$vt]
+}

@@ -33,13 +33,23 @@ foreach inst [$block getInsts] {
 }
 
 # reset synchronizer
-# The first stage takes rst_n on D. Its only successor in the chain is the second stage, so that the
-# first stage still feeds the next flop and nothing else.
+# The first stage takes rst_n on D, behind the port buffer. Its only successor in the chain is the second
+# stage, so that the first stage still feeds the next flop and nothing else.
 set first_stage ""
-foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-    set first_stage [$iterm getInst]
+set frontier [list [[$block findBTerm rst_n] getNet]]
+for {set depth 0} {$depth < 3 && $first_stage eq ""} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* $master]} {
+        set first_stage [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [string match BUF* $master]} {
+        lappend next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
   }
+  set frontier $next
 }
 if {$first_stage eq ""} {
   error "No flop takes rst_n on D"

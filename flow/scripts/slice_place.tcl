@@ -320,6 +320,7 @@ foreach lane $lanes {
           $inst setPlacementStatus FIRM
           odb::dbIntProperty_create $inst slice_slot_x $slot_x
           odb::dbIntProperty_create $inst slice_slot_y $row_y
+          odb::dbStringProperty_create $inst slice_master [[$inst getMaster] getName]
           set distance [expr {abs($x - $slot_x) / double($dbu)}]
           if {$distance > $worst} {
             set worst $distance

@@ -1,6 +1,7 @@
 # Hand-off views of the final layout, one corner a session
 
 source flow/scripts/extract.tcl
+source flow/scripts/netlist.tcl
 
 # With both corners loaded, the fast view would take the slow clock-to-output and hide hold at the top,
 # so this session reads the cell libraries of one corner only.
@@ -41,11 +42,7 @@ write_timing_model -library_name tsurugi_pss_[string tolower $process] -cell_nam
 # corner-free views, once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/tsurugi_pss.lef
-  set physical_only {}
-  foreach master [get_lib_cells {*/FILLER* */TAPCELL* */DECAP*}] {
-    lappend physical_only [get_name $master]
-  }
-  write_verilog -remove_cells [lsort -unique $physical_only] $views/tsurugi_pss.v
+  write_netlist $views/tsurugi_pss.v
   file copy -force [file rootname $source].sdc $views/tsurugi_pss.sdc
   file copy -force [file rootname $source].gds $views/tsurugi_pss.gds
 }
