@@ -74,7 +74,7 @@ $(eval $(call openroad_stage,route,5_route.odb,4_2_cts.odb))
 $(eval $(call openroad_stage,finish,6_final.odb,5_route.odb))
 $(eval $(call openroad_stage,eco,7_eco.odb,6_final.odb))
 
-.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-clock check-final-floorplan
+.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-clock check-final-floorplan picture
 
 scan: scan_stitch
 
@@ -115,6 +115,12 @@ signoff: $(FLOW_BUILD)/7_eco.gds views
 	@if [ -f $(OWN_REPORTS)/failed ]; then echo "Failed: $$(cat $(OWN_REPORTS)/failed)" >&2; exit 1; fi
 
 own-checks: check-scan check-xprop check-power check-vt check-clock check-final-floorplan
+
+# Layout picture for a run record: make picture PICTURE=runs/NAME.png
+PICTURE_DB ?= 7_eco.odb
+picture: $(FLOW_BUILD)/$(PICTURE_DB)
+	@test -n "$(PICTURE)" || { echo "PICTURE=runs/NAME.png is required" >&2; exit 1; }
+	PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE) openroad -exit -no_init -no_splash -threads 2 flow/scripts/layout_picture.tcl
 
 # Insertion delay, skew and the wake-up path on the final layout
 check-clock: $(FLOW_BUILD)/7_eco.odb

@@ -200,9 +200,9 @@ of every row, so no cell is more than 12.5 um from a tap in its row.
 Power grid
 ----------
 
-The grid has M1 rails under the rows, each with an M2 rail over it, and a mesh
-of M9 and M8 straps. Signals keep M1 to M7; the M2 rails take one M2 track
-on each row boundary.
+The grid has M1 rails under the rows, each with an M2 rail over it, and M9
+straps across the whole core. Signals keep M1 to M7; the M2 rails take one
+M2 track on each row boundary. M8 carries no strap.
 
 .. list-table::
    :header-rows: 1
@@ -220,25 +220,30 @@ on each row boundary.
    * - M9
      - 1.6 um vertical straps, one of each net every 8 um, block pins
      - Whole core
-   * - M8
-     - 1.6 um horizontal straps, one of each net every 8 um
-     - Over the macros only
+   * - V2 to V8
+     - stacks from each M9 strap to every M2 rail and every macro M4 rail of
+       its net that it crosses
+     - Whole core
 
 The M9 pitch puts a strap of each net over even the 8.36 um register files.
-M8 straps stay over the macros: an M8 strap across the rows would sit between
-the rails and M9 and cut every rail of the other net beneath it off from the
-grid. The M2 rails follow the platform's own grid: in the first pass
+The M2 rails follow the platform's own grid: in the first pass
 (runs/first-pass.rst) the stacks landed on the M1 rails through M2 pads of
 their own, which left those V1 cuts without an M2 end-cap, and the router put
 signal V1 cuts on the next M2 track within 30 nm of their corners (83 markers
-of V1.S.3). On a rail every cut has its end-cap. The rails and the macros' M4
-rails reach M9 through stacked vias only,
-so there are no straps on M5 to M7 over the macros. Each stack is two cuts wide
-to leave most of the tracks under a strap free, and its cuts stand 114 nm apart,
-because the default arrays break the spacing rules of V6 and V8. The kit gives
-M8 and M9 no resistance, so the flow sets them to the extraction rules'
-values. ``check_power_grid`` passes on VDD and VSS, and every macro supply pin
-reaches the grid.
+of V1.S.3); the second pass (runs/second-pass.rst) had none.
+
+The rails and the macros' M4 rails reach M9 through stacked vias only, so
+there are no straps on M5 to M8 anywhere. In the first two passes M8 straps
+lay over the macros; a stack then stood only where a macro rail met an M8
+strap of its own net, 6 of the 44 rails of each net in a register file, and
+the macros' static drop reached 8.8% of the supply (run second-pass). Without
+them every rail gets its stack. An M8 strap across the rows would cut every
+rail of the other net beneath it off from M9. Each stack is two cuts wide to
+leave most of the tracks under a strap free, and its cuts stand 114 nm apart,
+because the default arrays break the spacing rules of V6 and V8. The kit
+gives M8 and M9 no resistance, so the flow sets them to the extraction
+rules' values. ``check_power_grid`` passes on VDD and VSS, and every macro
+supply pin reaches the grid.
 
 Scan flops
 ----------
@@ -335,7 +340,7 @@ Checks
 page: utilization at the floorplan within one point of 54%, aspect 1.4:1,
 every macro in R0 or MY, on the manufacturing grid and in the north row, no
 row or cell within 1 um of a macro, every port on its edge, straps on M8 and
-M9 only, rails on M1, signal wires and routing settings on M1 to M7, every
+M9 only, rails on M1 and M2, signal wires and routing settings on M1 to M7, every
 flop a scan flop, eight scan ports each way, eight chains once they are
 stitched, and every lane register within 1 um of its slot. It prints one line
 an item and fails on any miss. ``check_floorplan.py --self-test`` runs it on

@@ -56,8 +56,10 @@ functional clock with ``scan_en`` low.
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, on straps of M8 and M9, which
-the chip-level grid joins from above. Signals use M1 to M7 only. The static
+The block has one supply, ``VDD`` and ``VSS``, on vertical M9 straps 1.6 um
+wide, one of each net every 8 um, which are its supply pins and which the
+chip-level grid joins from above. M8 holds only the pads of the via stacks
+under them; the abstract LEF blocks M1 to M9 over the whole block. Signals use M1 to M7 only. The static
 IR-drop limit is 3% per rail inside the block, so the chip level keeps its
 own share of the drop apart from it.
 

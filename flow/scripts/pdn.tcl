@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails and an M8/M9 mesh that reaches the macros through via stacks
+# Power grid: M1 and M2 rails and M9 straps that reach the macros' M4 rails through via stacks
 
 set checkpoint 2_floorplan.odb
 source flow/scripts/platform.tcl
@@ -26,12 +26,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # macro grid
-# M8 straps stay over the macros: one across the rows would cut every rail of the other net beneath it off
-# from M9. No straps on M5 to M7 over the macros either, since their M4 rails reach M9 through stacked vias.
+# Each M4 rail of a macro reaches every M9 strap of its net that crosses it through a via stack. There
+# are no straps on M5 to M8 over the macros: in the first full pass, M8 straps over them left a stack only
+# where a rail met an M8 strap of its own net (6 of 44 rails of a register file), and the macros' static
+# drop reached 8.8% of the supply against 3%. M8 carries no strap across the rows either, since one there
+# would cut every rail of the other net beneath it off from M9.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 
