@@ -61,3 +61,14 @@ to_ns = "load_end_ns"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each is a lockup latch of a scan chain where it passes from one clock branch to the next, open while the clock is low, inserted by the scan stitch stage"
+
+# Report fields
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axis_tdata[18]", "m_axis_tdata[19]", "m_axis_tdata[20]", "m_axis_tdata[21]", "m_axis_tdata[22]", "m_axis_tdata[23]", "m_axis_tdata[24]", "m_axis_tdata[25]", "m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]",
+  "m_axis_tdata[41]", "m_axis_tdata[42]", "m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]",
+  "m_axis_tdata[51]",
+  "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]",
+]
+reason = "the zero fields of a report beat (bits 31:18, 47:41, 51 and 63:54), as the specification's Report section gives them"
