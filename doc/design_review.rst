@@ -76,8 +76,10 @@ First review
        943 ps would make a net of about 10,000 loads close at speed.
      - Minor
      - Case analysis holds ``scan_en`` at 0 in func and 1 in shift.
-     - Sign-off timing in both modes, run first-pass (the shift mode's
-       misses are the func mode's ``scan_in`` hold paths)
+     - Sign-off timing in both modes, runs first-pass (the shift mode's
+       misses were the func mode's ``scan_in`` hold paths) and third-pass
+       (both modes met at SS, TT and FF; shift's worst setup is the
+       reset's one-cycle bound, +872 ps)
    * - DR-9
      - A word recurs 256 cycles after its pair and the read-to-write latency is
        three cycles, so a forwarding path would never fire.
@@ -104,15 +106,18 @@ First review
        FF needs about 4,000 hold buffers on 1,590 macro inputs.
      - Minor
      - The macro clock pins are tapped about 40 ps ahead of the registers.
-     - Run first-pass (2,767 hold buffers at the tree stage, macro input
-       hold +12.3 ps at FF on the extracted layout)
+     - Runs first-pass and third-pass (2,983 hold buffers at the tree
+       stage and 51 after it; macro clock pins 17.7 to 66.1 ps ahead of
+       their branch at FF; macro input hold +16.0 ps at FF on the extracted
+       layout, and sign-off's hold met)
    * - DR-13
      - A 126 um macro column left about 1,120 um2 per lane under the
        north-west group against 1,400 to 1,700 needed.
      - Minor
      - Every macro stays in the 84 um north row, with ROOT over TB0.
-     - Run place-trial (layout picture; the lane bands sit under the macro
-       row with the south-east quarter free)
+     - Runs place-trial and third-pass (layout pictures; the lane bands sit
+       under the macro row with the south-east quarter free, and the layout
+       routed with no overflow)
    * - DR-14
      - A south-east peak unit needed 3 x 252 bits from three slice channels,
        and lane 0's forward output crossed the die.
@@ -126,7 +131,8 @@ First review
      - Minor
      - All three buffers face one lane channel, and the runs are registered
        at both ends.
-     - Run place-trial (M4 at 5.4% of its capacity, no overflow)
+     - Runs place-trial (M4 at 5.4% of its capacity, no overflow) and
+       third-pass (M4 at 7.0% at global route, 0 router violations)
    * - DR-16
      - About 10,000 scan flops alone take 3,650 um2, so a 220 x 157 um die
        starts near 58%.
@@ -139,10 +145,12 @@ First review
      - M5 straps over the macros leave only M6 and M7 for signals crossing the
        north row.
      - Minor
-     - The grid reaches the macros' M4 rails from M8 and M9 through via
-       stacks.
-     - Run first-pass (sign-off's grid check passed; the IR check could
-       not read that netlist and is still to be reported)
+     - The grid reaches the macros' M4 rails from M9 through via stacks,
+       with no strap on M5 to M8 over the macros.
+     - Runs second-pass (grid passed; with M8 straps over the macros only
+       6 of 44 rails of a register file had a stack, and the static drop
+       was 8.8%) and third-pass (every rail stacked; grid and IR passed,
+       1.5% on VDD and 1.3% on VSS, estimates)
 
 Second review
 -------------

@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. WNS and TNS are setup at SS,
 hold is at FF, and both come from the stage's own timing without extracted
 parasitics unless the row says otherwise. The first-pass row is extracted,
-with setup and hold from sign-off's timing of the final database. The record of each run is the file
+with setup and hold from sign-off's timing of the final database; later rows
+are sign-off's timing of the ECO database. The record of each run is the file
 of its name in this folder.
 
 ============ ======= ================== ======== ======== ========= ======== ======= ==================
@@ -15,4 +16,6 @@ synth-lanes  10b7c59 synthesis, 2 lanes n/a      n/a      n/a       n/a      n/a
 bench-lanes2 10b7c59 RTL bench          n/a      n/a      n/a       n/a      n/a     n/a
 place-trial  42a6291 placement          +2.2     0        -17.9     0        not run 20,573 with macros
 first-pass   136064d final, extracted   -9.0     -9.0     -15.1     0        0       21,002 with macros
+second-pass  4169027 ECO, sign-off      +5.3     0        +4.9      0        0       21,032 with macros
+third-pass   95d7177 ECO, sign-off      +3.1     0        +5.1      0        0       21,031 with macros
 ============ ======= ================== ======== ======== ========= ======== ======= ==================
