@@ -107,6 +107,9 @@ the ECO.
 Own checks (``make signoff``)
 -----------------------------
 
+The check lines of both sign-off and these checks are in
+``third-pass-signoff.txt``.
+
 ======================== ====================================================
 check                    result
 ======================== ====================================================
