@@ -56,6 +56,7 @@ module pss_accumulator_slice (
   logic        read_valid;
   logic [7:0]  read_address;
   logic [2:0]  read_offset;
+  logic [6:0]  read_select;
   logic        read_replace;
   logic        read_final;
   logic [12:0] read_power;
@@ -71,6 +72,10 @@ module pss_accumulator_slice (
     read_address <= input_address;
     read_offset <= input_offset;
     read_replace <= input_replace;
+    // The offset's field select, decoded one stage ahead of the sum, so that the add and the
+    // word update behind it start from registers and not from a decode tree.
+    for (int k = 0; k < OFFSETS; k++)
+      read_select[k] <= input_offset == k[2:0];
     read_final <= input_final;
     read_power <= input_power;
   end
@@ -82,6 +87,7 @@ module pss_accumulator_slice (
   logic [WORD_BITS-1:0] sum_word;
   logic [7:0]           sum_address;
   logic [2:0]           sum_offset;
+  logic [6:0]           sum_select;
   logic                 sum_replace;
   logic                 sum_final;
   logic [12:0]          sum_power_low;
@@ -100,6 +106,7 @@ module pss_accumulator_slice (
     sum_word <= memory_read_data[WORD_BITS-1:0];
     sum_address <= read_address;
     sum_offset <= read_offset;
+    sum_select <= read_select;
     sum_replace <= read_replace;
     sum_final <= read_final;
     sum_power_low <= read_power;
@@ -114,10 +121,8 @@ module pss_accumulator_slice (
     old_low = '0;
     old_high = '0;
     for (int k = 0; k < OFFSETS; k++) begin
-      if (sum_offset == k[2:0]) begin
-        old_low = sum_word[36*k +: 18];
-        old_high = sum_word[36*k+18 +: 18];
-      end
+      old_low = old_low | (sum_word[36*k +: 18] & {18{sum_select[k]}});
+      old_high = old_high | (sum_word[36*k+18 +: 18] & {18{sum_select[k]}});
     end
   end
 
@@ -147,7 +152,7 @@ module pss_accumulator_slice (
   always_comb begin
     next_word = sum_word;
     for (int k = 0; k < OFFSETS; k++) begin
-      if (sum_offset == k[2:0]) begin
+      if (sum_select[k]) begin
         next_word[36*k +: 18] = new_low;
         next_word[36*k+18 +: 18] = new_high;
       end
