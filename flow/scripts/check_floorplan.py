@@ -21,6 +21,8 @@ UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
+# The outline fixed at RTL freeze (die, in um); its area is the specification's die_area_um2 bound.
+DIE_UM = (235.116, 167.940)
 KEEPOUT_UM = 1.0
 ORIENTATIONS = {"R0", "MY"}
 PIN_SIDES = [
@@ -117,6 +119,9 @@ def check_outline(checker, block, label):
     aspect = die.dx() / die.dy()
     checker.item("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
                  f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, {aspect:.3f}:1, target {ASPECT}:1")
+    size = (microns(block, die.dx()), microns(block, die.dy()))
+    checker.item("outline", all(abs(a - b) < 1e-3 for a, b in zip(size, DIE_UM)),
+                 f"die {size[0]:.3f} x {size[1]:.3f} um, fixed at {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
 
 
 def check_macros(checker, block):
@@ -226,12 +231,12 @@ def check_settings(checker):
     checker.item("setting power layers", bool(strap_layers) and strap_layers <= STRAP_LAYERS and rail_layers <= RAIL_LAYERS,
                  f"straps on {' '.join(sorted(strap_layers)) or 'no layer'}, rails on {' '.join(sorted(rail_layers)) or 'no layer'}")
     text = open(floorplan).read()
-    utilization = re.search(r"^set utilization ([0-9.]+)$", text, re.M)
-    aspect = re.search(r"^set aspect ([0-9.]+)$", text, re.M)
-    checker.item("setting utilization", utilization is not None and float(utilization.group(1)) == UTILIZATION,
-                 f"{utilization.group(1) if utilization else 'not found'} in floorplan.tcl")
-    checker.item("setting aspect", aspect is not None and float(aspect.group(1)) == ASPECT,
-                 f"{aspect.group(1) if aspect else 'not found'} in floorplan.tcl")
+    width = re.search(r"^set die_width ([0-9.]+)$", text, re.M)
+    height = re.search(r"^set die_height ([0-9.]+)$", text, re.M)
+    fixed = width is not None and height is not None and (float(width.group(1)), float(height.group(1))) == DIE_UM
+    checker.item("setting outline", fixed,
+                 f"die {width.group(1) if width else 'not found'} x {height.group(1) if height else 'not found'} um "
+                 f"in floorplan.tcl, fixed at {DIE_UM[0]} x {DIE_UM[1]} um")
 
 
 def check_scan(checker, block):

@@ -24,19 +24,22 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is 1.4 times wider than tall and the core is sized so that cells and macros fill 54% of it.
+# The outline was fixed at RTL freeze: 1.4 times wider than tall, with a core sized so that the
+# frozen netlist's cells and macros filled 54% of it. It stays fixed, so that a later RTL change
+# cannot move it; the utilization that the current netlist gives in it is reported below.
 # The margin is a whole number of rows and of M1 pitches, so rows and tracks keep the kit's grid.
-set utilization 0.54
-set aspect 1.4
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(2.0 * $margin * ($aspect + 1.0) + sqrt(pow(2.0 * $margin * ($aspect + 1.0), 2) - 4.0 * $aspect * (4.0 * $margin * $margin - $core_target))) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin) / (2.0 * $site_width)) * 2.0 * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+set die_width 235.116
+set die_height 167.940
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
+foreach {name value pitch} [list "core width" $core_width [expr {2.0 * $site_width}] "core height" $core_height $row_height] {
+  if {abs($value / $pitch - round($value / $pitch)) > 1e-6} {
+    error "Floorplan: $name $value um is not a whole number of $pitch um"
+  }
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
