@@ -127,7 +127,32 @@ report_checks -path_delay max -scenes slow -to $enables -fields {slew capacitanc
 # timing of the final layout in func mode, as the flow reads it
 report_slack_summary "Final layout"
 report_macro_hold "Final layout"
-report_port_registers "Final layout, port registers" [port_register_clock_pins]
+set port_pins [port_register_clock_pins]
+report_port_registers "Final layout, port registers" $port_pins
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay min -scenes slow -group_path_count 5 -format end
+
+# bounds
+# The port registers must lie within 30 ps of the mean at SS, well inside the clocks check's 5% of the
+# period, so that a metal-only ECO cannot push the block past it. Every wake-up path must meet setup.
+set misses {}
+lassign [::clock_arrival::measure clk] name found means
+set mean [sta::time_sta_ui [dict get $means slow]]
+set offsets [lmap {name pin} $port_pins { expr {[clock_latency_ps $pin slow] - $mean} }]
+set spread [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
+puts [format "CLOCK port registers slow: %d registers, %s ps about the mean at most, bound 30.0 ps" [llength $offsets] [ps $spread]]
+if {$spread > 30.0} {
+  lappend misses [format "port registers %.1f ps from the mean at SS" $spread]
+}
+foreach gate $gates enable $enables {
+  set path [lindex [find_timing_paths -path_delay max -scenes slow -to $enable] 0]
+  if {[$path slack] < 0} {
+    lappend misses "wake-up path into [$gate getName] misses setup"
+  }
+}
+if {[llength $misses]} {
+  error "Clock report bounds missed: [join $misses {, }]"
+}
+puts "CLOCK bounds: all met"
+

@@ -29,9 +29,11 @@ set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [
 # fault on this layout. Fanout stays with sign-off's electrical check.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "ECO start: setup %s ps, hold %s ps, %d slew or capacitance misses" [ps $setup_slack] [ps $hold_slack] $electrical]
-set early_ports [dict size [report_port_registers "ECO start, port registers" [port_register_clock_pins]]]
+set port_pins [port_register_clock_pins]
+set early_ports [dict size [report_port_registers "ECO start, port registers" $port_pins]]
+set late_ports [late_port_registers $port_pins]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $early_ports == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $early_ports == 0 && $late_ports == 0} {
   puts "ECO: no miss, the layout stays as it is"
 } else {
   # placement before the repair
@@ -52,7 +54,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $early_ports ==
   remove_fillers
   global_route -start_incremental
   # port registers first, so that the repairs see their new clock arrival and the port budgets that follow
-  if {$early_ports} {
+  if {$early_ports || $late_ports} {
     balance_port_registers 0
     read_sdc $design_sdc
   }

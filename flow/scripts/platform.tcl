@@ -48,8 +48,10 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The kit's clock estimate (51 ohm/um) is far above M5, where the tree is routed.
-set_wire_rc -clock -layer M5
+# The kit's clock estimate (51 ohm/um) is far above the routed tree's. On the third pass's routed tree,
+# M5's values put the mean clock arrival at SS 53.7 ps above extraction and the port registers 22.7 ps
+# less so, which the port balance then overshot; M7's came within 12.0 and 3.2 ps.
+set_wire_rc -clock -layer M7
 
 # routing layers, once the floorplan has tracks
 if {[info exists checkpoint]} {

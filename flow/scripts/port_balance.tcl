@@ -4,8 +4,10 @@
 # is clocked early or late uses up the integrator's margin. The ungated input registers sit near the
 # clk pin and the result registers on the short peak branch, both ahead of the mean. Each register on a
 # port path that is more than balance_tolerance early at a corner gets a clock buffer ahead of its
-# clock pin, shared by the early registers of one leaf net, one level a pass. Late registers are only
-# reported: no buffer can make them earlier.
+# clock pin, shared by the early registers of one leaf net, one level a pass. A register that is late
+# at SS moves to the input net of the buffer that drives its clock pin, a level up the tree, where that
+# brings it closer to the mean: a leaf at the far end of a long leaf net comes late, and a balance buffer
+# placed on estimates can overshoot once the wires are extracted.
 
 set balance_tolerance 15.0
 set balance_master BUFx4_ASAP7_75t_L
@@ -70,6 +72,61 @@ proc report_port_registers {label pins} {
   return $early
 }
 
+# Registers more than balance_tolerance late at SS
+proc late_port_registers {pins} {
+  lassign [::clock_arrival::measure clk] name all means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set late 0
+  dict for {name pin} $pins {
+    if {[clock_latency_ps $pin slow] - $mean > $::balance_tolerance} {
+      incr late
+    }
+  }
+  return $late
+}
+
+# Late registers moved a level up the tree where that brings them closer to the mean at SS; returns how
+# many moved.
+proc unbuffer_late_registers {pins} {
+  lassign [::clock_arrival::measure clk] name all means
+  set mean [sta::time_sta_ui [dict get $means slow]]
+  set groups {}
+  dict for {name pin} $pins {
+    set offset [expr {[clock_latency_ps $pin slow] - $mean}]
+    set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$offset <= $::balance_tolerance || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input [sta::find_pin "[$buffer getName]/A"]
+    set step [expr {[clock_latency_ps $pin slow] - [clock_latency_ps $input slow]}]
+    if {abs($offset - $step) < $offset} {
+      dict lappend groups [$buffer getName] $iterm
+    }
+  }
+  set moved 0
+  dict for {buffer_name iterms} $groups {
+    set buffer [[ord::get_db_block] findInst $buffer_name]
+    set parent [[$buffer findITerm A] getNet]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $parent
+      incr moved
+    }
+    set output [[$buffer findITerm Y] getNet]
+    set output_name [$output getName]
+    if {[string match port_clock_balance_* $buffer_name] && [llength [$output getITerms]] == 1} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+    puts [format "Port registers: %d late registers moved from %s to %s" [llength $iterms] $output_name [$parent getName]]
+  }
+  return $moved
+}
+
 # With estimate, each pass times placement estimates; without it, the parasitics already read stand,
 # and the new nets count as wires of no length.
 proc balance_port_registers {{estimate 1}} {
@@ -80,8 +137,12 @@ proc balance_port_registers {{estimate 1}} {
   }
   set added 0
   foreach pass {1 2 3} {
+    set moved [unbuffer_late_registers $pins]
+    if {$moved && $estimate} {
+      estimate_parasitics -placement
+    }
     set early [report_port_registers "Port registers, pass $pass" $pins]
-    if {![dict size $early]} {
+    if {![dict size $early] && !$moved} {
       break
     }
     # early registers grouped by their clock net

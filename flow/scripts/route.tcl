@@ -46,13 +46,10 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# The HB delay cells are freed for hold repair only, as in the tree stage.
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $hold_cells
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-puts "Hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
-set_dont_use $hold_cells
+# No hold repair here. Global-route parasitics put the clock tree's mean arrival at SS 71 ps above
+# extraction in the third pass, with a third more spread, so the hold misses that they show are mostly
+# not there once the wires are extracted. The tree stage repairs hold on placement estimates that track
+# extraction, and the ECO stage repairs what is left on the extracted layout.
 
 global_route -start_incremental
 detailed_placement
