@@ -198,6 +198,10 @@ read_sdc $design_sdc
 # case analysis.
 unset_case_analysis [get_ports scan_en]
 
+# scan order by leaf clock net, ahead of hold repair (flow/scripts/scan_order.tcl)
+source flow/scripts/scan_order.tcl
+order_scan_by_leaf
+
 proc report_taps {taps} {
   sta::worst_slack_cmd max
   set means {}
