@@ -360,6 +360,48 @@ Accumulator (three ``fakeram7_256x256``)
   write, so it takes one update per cycle. A word recurs only 256 cycles after
   its pair, so no read meets a write in flight, and the slice asserts that.
 
+Memory activity
+~~~~~~~~~~~~~~~
+
+A macro is enabled only for the reads and writes that the schedule needs. An
+access is a rising edge of the macro's clock pin with an enable high (``ce_in``
+of a single-port macro, ``ren_in`` or ``wen_in`` of a transpose buffer), and an
+access with ``we_in`` or ``wen_in`` high is a write. The table gives the
+accesses of each macro at two lanes and their number in a search of ``N``
+occasions. A search is counted from the acceptance of its CONFIG header, with
+no search in progress, to the acceptance of its report's last beat.
+
+================= ============================================ ============================================ ===========================
+macro             writes                                       reads                                        per search
+================= ============================================ ============================================ ===========================
+input ring        one per two pairs of an occasion, padding    one per cycle of a forward transform         320N writes, 2,048N reads
+                  included
+spectrum bank     one per output pair of a forward transform,  one per cycle of a correlation period of a   512N writes and 11,264N
+                  in alternate cycles                          block held in the bank                       reads, each bank
+root buffer       one per payload beat of a ROOTS packet, up   one per cycle of a correlation period        22,528N reads
+                  to the 256th
+transpose buffer  one per cycle of pass A's outputs            exactly 236 cycles after each write          22,528N of each, per lane
+accumulator slice one per pair of lane outputs with ``q``      one per such pair, ahead of its write        3,584N of each, per slice
+                  below 8 of a correlation of its root
+================= ============================================ ============================================ ===========================
+
+The numbers follow from the schedule. A block takes 22 slots of 256 cycles,
+so the spectrum stream and the root buffer read 5,632 words for it, and each
+lane runs 22 transforms of 256 values (lane 0 two forward transforms and 20
+correlations). Each slice takes 14 correlations a block (seven offsets and two
+antennas), each of 64 output pairs. Blocks alternate between the spectrum
+banks, so each bank holds two of the four blocks of an occasion. For example, a
+search of four occasions reads each bank 45,056 times and writes it 2,048
+times.
+
+The transpose rule holds cycle by cycle: in every cycle the read enable of a
+transpose buffer equals its write enable of 236 cycles before. The only
+exception is a reset, which ends every transform in flight, so the writes of
+the 236 cycles before the internal reset asserts have no read. Root buffer
+writes are counted against ROOTS beats and not within a search, because the
+last beat of a ROOTS packet can still be written a few cycles after a CONFIG
+header that follows it at once has been accepted.
+
 Clocking and reset
 ------------------
 
@@ -372,6 +414,19 @@ beat in the input register opens the front-end gate in the next cycle, so
 wake-up takes one cycle. The other gates open while their unit has work. The
 gates are forced open while reset is asserted, because the control registers
 reset synchronously.
+
+A closed gate gives no clock edge, so no register or macro behind it is
+clocked. Every root gate passes at most eight more clock edges after each of
+these events, and then stays closed until the sample port next accepts a beat.
+
+* The report's last beat is accepted.
+* A packet ends (its ``tlast`` is accepted) with no search, drain or report
+  in progress, as after a ROOTS packet or a dropped one outside a search.
+* The internal reset deasserts.
+
+Those eight edges cover the parser taking the beats left in the skid buffer
+and the root buffer's last write. The idle window of the workload run starts
+1 us after the report, so it lies wholly inside this time.
 
 ``rst_n`` passes a two-flop synchronizer (``pss_sync``). The internal reset
 asserts at the second clock edge after ``rst_n`` falls and clears the

@@ -100,6 +100,37 @@ The lane asserts that no read of its transpose buffer meets a write of the
 same word in one cycle, and the accumulator slice asserts that no read meets
 a write in flight. Both are active in every run.
 
+The main testbench sees only the ports, so it can't check the activity rules
+of the specification (the macro accesses of its Memory activity section and
+the closing of the root gates in its Clocking and reset section). A second
+testbench, ``tests/activity/tsurugi_pss_activity_tb.sv``, checks them. It
+instantiates ``tsurugi_pss_tb``, so it runs the same cases with all of their
+checks, and ``tests/activity/activity_probes.sv`` binds a probe into every
+macro and every root clock gate cell. A probe notes each access of its macro
+(a rising edge of the clock pin with ``ce_in``, ``ren_in`` or ``wen_in`` high)
+or each edge of its gated clock. The first breach ends the run with
+``BENCH FAIL``, naming the rule and the macro or gate.
+
+================== ==========================================================================================
+rule               what the activity testbench checks
+================== ==========================================================================================
+search counts      a search, from its CONFIG header to its report's last beat, makes exactly the reads and writes of the Memory activity table at every macro (at the root buffer only the reads)
+transpose buffers  in every cycle a buffer reads if and only if it wrote 236 cycles before, and a reset drops the writes before it
+root clock gates   after each idle event of Clocking and reset, no root gate passes an edge from the ninth edge up to the next accepted beat
+root buffer writes at the ninth edge after an idle event, the root buffer has made one write for each payload beat of the ROOTS packets since reset, up to 256 a packet
+================== ==========================================================================================
+
+The activity testbench runs ``workload``, ``reset``, ``packets`` and
+``abort``, which take under 3 s together. The design check of the sign-off
+flow fails a main testbench that reaches inside the design, so this one is an
+extra bench (``[[extra_bench]]`` in ``signoff/tsurugi_pss.toml``), which the
+flow counts for coverage and mutants but not at a release. Its probes are
+bound by module name (the macro models and ``ICGx2_ASAP7_75t_L``) and not
+reached by instance path, because the mutant check simulates a flattened
+netlist in which a path such as ``u_roots.u_memory.u_macro`` is one escaped
+name. Each probe finds its macro or gate in its own path, and the run fails
+unless every macro and gate has exactly one probe.
+
 In the ``abort_sweep`` run the extra gaps place each abort header at a chosen
 cycle of the slot schedule. The aborted searches carry noise near full scale
 at product shift 0, so that most of their magnitudes clip, and each complete
@@ -114,10 +145,20 @@ Mutants
 -------
 
 The mutant check of the sign-off flow draws 30 mutants over all modules and 20
-more in control logic. Six of them survive every run. None of the six changes
-a result beat, and only one changes a port at all, in a way that the interface
-specification leaves open, so no test written from the specifications can
-catch them. The numbers are those of the draw.
+more in control logic. In run mutants-final it catches 26 of the 30 and 18 of
+the 20, and six survive every run. The numbers are those of the draw. They
+stayed the same when the accumulator slice gained its registered one-hot
+offset select, and only the line of mutant 92 moved.
+
+None of the six changes a result beat, and only one changes a port at all, in
+a way that the interface specification leaves open. Mutants 2, 21 and 92
+change nothing else either. Mutants 6, 9 and 91 break the activity rules of
+the specification, so they are defects. The main testbench can't see them,
+but the activity testbench catches all three (see Directed checks). In run
+mutants-activity, which counts both testbenches, the check catches 28 of the
+30 and 19 of the 20, and only mutants 2, 21 and 92 survive. A release counts
+the main testbench alone, so there 6, 9 and 91 remain survivors, as in run
+mutants-final.
 
 Mutant 2, negative clip of pass B stage 0 on lane 1 (``pss_fft16_dit.sv``)
   The condition ``value < -2048`` of the output sum's saturation is stuck at 0.
@@ -136,8 +177,13 @@ Mutant 6, root macro enable (``pss_root_buffer.sv``)
   cycles sooner, for example after reset, a header-only packet, an idle gap, a
   CONFIG and at once a ROOTS packet. ``s_axis_tready`` then rises earlier by as
   much, and every result beat stays the same. The interface specification
-  sets no minimum length for a drain, so no check written from it can tell the
-  two apart.
+  sets no minimum length for a drain, so no port check can tell the two
+  apart. The mutant breaks two activity rules. The root buffer is accessed in
+  every cycle that the front end is clocked, well over the 22,528 reads per
+  occasion of a search, and the front-end gate never closes after a report.
+  In run mutants-activity the ``abort`` run of the activity testbench catches
+  it when the front-end gate passes an edge nine cycles after a report's last
+  beat.
 
 Mutant 9, write enable of spectrum bank 0 (``pss_spectrum_buffer.sv``)
   The term ``write`` of ``write & (write_bank == bank[0])`` is stuck at 1.
@@ -148,7 +194,11 @@ Mutant 9, write enable of spectrum bank 0 (``pss_spectrum_buffer.sv``)
   new pair's word, which lane 0 overwrites in the next cycle. A reset between
   the two outputs leaves one wrong word, and the first forward transforms of
   the next search write every word of bank 0 before any correlation reads it.
-  No correlation ever reads a wrong word.
+  No correlation ever reads a wrong word. The extra writes break the activity
+  rule of the spectrum banks, which allows 512 writes per occasion to each
+  bank, in alternate cycles only. In run mutants-activity the ``packets`` run
+  of the activity testbench catches it, since a search of two occasions writes
+  bank 0 16,488 times instead of 1,024.
 
 Mutant 21, diagonal product of pass A stage 1 on lane 1 (``pss_octant_rotate.sv``)
   One bit of the product ``stage_1_operand_imag * DIAGONAL`` is stuck at 0.
@@ -164,7 +214,11 @@ Mutant 91, transpose read enable of lane 0 (``pss_lane.sv``)
   a read never disturbs a write. The first-value mark of each transform still
   follows the read start, which the mutant leaves alone, and the lane marks
   only that transform's 256 outputs as valid. Those outputs depend only on the
-  transform's own values, so the extra reads reach no output.
+  transform's own values, so the extra reads reach no output. They break the
+  activity rule of the transpose buffer, by which the buffer reads in a cycle
+  only if it wrote exactly 236 cycles before. In run mutants-activity the
+  ``abort`` run of the activity testbench catches it at the first read of lane
+  0 with no write 236 cycles before.
 
 Mutant 92, final flag of accumulator slice 2 (``pss_accumulator_slice.sv``)
   ``read_final`` is stuck at 1, so every update of root 2, and not only the

@@ -28,6 +28,16 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeram7_256x256"
 model = ["rtl/macros/fakeram7_256x256.v"]
 
+# Activity bench
+# Its probes are bound into the macro models and the root clock gates to check the specification's
+# memory activity rules, so it reaches inside the design and runs beside the main bench. signoff counts
+# it for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "tsurugi_pss_activity_tb"
+files = ["tb/tsurugi_pss_tb.sv", "tests/activity/activity_probes.sv", "tests/activity/tsurugi_pss_activity_tb.sv"]
+plusargs = ["+test=workload", "+test=reset", "+test=packets", "+test=abort"]
+timescale = "1ns/1ps"
+
 # Modes
 [[mode]]
 name = "func"
