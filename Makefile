@@ -74,7 +74,7 @@ $(eval $(call openroad_stage,route,5_route.odb,4_2_cts.odb))
 $(eval $(call openroad_stage,finish,6_final.odb,5_route.odb))
 $(eval $(call openroad_stage,eco,7_eco.odb,6_final.odb))
 
-.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-clock check-final-floorplan picture
+.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-clock check-final-floorplan picture release hold-report
 
 scan: scan_stitch
 
@@ -116,11 +116,16 @@ signoff: $(FLOW_BUILD)/7_eco.gds views
 
 own-checks: check-scan check-xprop check-power check-vt check-clock check-final-floorplan
 
-# Layout picture for a run record: make picture PICTURE=runs/NAME.png
+# Layout pictures for a run record: make picture PICTURE=runs/NAME writes runs/NAME-placement.png and
+# runs/NAME-routing.png. The viewer draws them off screen, as the machine has no display.
 PICTURE_DB ?= 7_eco.odb
 picture: $(FLOW_BUILD)/$(PICTURE_DB)
-	@test -n "$(PICTURE)" || { echo "PICTURE=runs/NAME.png is required" >&2; exit 1; }
-	PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE) openroad -exit -no_init -no_splash -threads 2 flow/scripts/layout_picture.tcl
+	@test -n "$(PICTURE)" || { echo "PICTURE=runs/NAME is required" >&2; exit 1; }
+	@if [[ "$(PICTURE)" == *.png ]]; then echo "PICTURE=runs/NAME takes no .png, the pictures add their own" >&2; exit 1; fi
+	@rm -f $(PICTURE)-placement.png $(PICTURE)-routing.png
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE) \
+	  openroad -gui -exit -no_init -no_splash -threads 2 flow/scripts/layout_picture.tcl
+	@test -f $(PICTURE)-placement.png -a -f $(PICTURE)-routing.png || { echo "flow/scripts/layout_picture.tcl wrote no $(PICTURE)-*.png" >&2; exit 1; }
 
 # Insertion delay, skew and the wake-up path on the final layout
 check-clock: $(FLOW_BUILD)/7_eco.odb
@@ -132,7 +137,16 @@ check-clock: $(FLOW_BUILD)/7_eco.odb
 check-final-floorplan: $(FLOW_BUILD)/7_eco.odb
 	python3 flow/scripts/check_floorplan.py --final $(FLOW_BUILD)/7_eco.odb
 
+# Hold buffers by endpoint class, at the tree stage and on the final layout
+hold-report: $(FLOW_BUILD)/4_2_cts.odb $(FLOW_BUILD)/7_eco.odb
+	@mkdir -p $(OWN_REPORTS)
+	HOLD_REPORT_DB=$(FLOW_BUILD)/4_2_cts.odb HOLD_REPORT_OUT=$(OWN_REPORTS)/hold_buffers_cts.txt \
+	  openroad -exit -no_init -no_splash -threads 4 -log $(OWN_REPORTS)/hold_buffers_cts.log flow/scripts/hold_report.tcl
+	HOLD_REPORT_DB=$(FLOW_BUILD)/7_eco.odb HOLD_REPORT_OUT=$(OWN_REPORTS)/hold_buffers_final.txt \
+	  openroad -exit -no_init -no_splash -threads 4 -log $(OWN_REPORTS)/hold_buffers_final.log flow/scripts/hold_report.tcl
+
 include signoff/checks/checks.mk
+include flow/release.mk
 
 # Continuous integration
 ci-place: place
