@@ -201,6 +201,7 @@ unset_case_analysis [get_ports scan_en]
 # scan order by leaf clock net, ahead of hold repair (flow/scripts/scan_order.tcl)
 source flow/scripts/scan_order.tcl
 order_scan_by_leaf
+estimate_parasitics -placement
 
 proc report_taps {taps} {
   sta::worst_slack_cmd max
