@@ -82,3 +82,52 @@ names = [
   "m_axis_tdata[54]", "m_axis_tdata[55]", "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]",
 ]
 reason = "the zero fields of a report beat (bits 31:18, 47:41, 51 and 63:54), as the specification's Report section gives them"
+
+# Planted faults of the own checks
+# Each plants one bad input in signoff's copy of the project and its build, and the own check must
+# fail on it. The build commands overwrite the built file they name, so they are run by signoff only.
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/tie_pin.py build/tsurugi_pss/7_eco.v --cell '^SDF' --pin SI --value \"1'b0\" --count 1"
+command = "make check-scan"
+says = "shift_cycles none broken FAIL"
+needs = ["build/tsurugi_pss/7_eco.v"]
+release = true
+
+[[fault]]
+patch = "tests/faults/skid_count_no_reset.patch"
+command = "make check-xprop-built"
+says = "s_axis_tready=x"
+needs = ["build/tsurugi_pss/1_synth.v"]
+
+[[fault]]
+name = "root_gates_open"
+build = "python3 tests/faults/tie_pin.py build/tsurugi_pss/7_eco.v --cell '^ICG' --pin ENA --value \"1'b1\""
+command = "make check-power"
+says = "15 FAIL"
+needs = ["build/tsurugi_pss/7_eco.v", "build/tsurugi_pss/7_eco.spef"]
+release = true
+
+[[fault]]
+name = "slvt_swapped"
+build = "python3 tests/faults/edit_odb.py build/tsurugi_pss/7_eco.odb slvt --share 40"
+command = "make check-vt"
+says = "32 FAIL"
+needs = ["build/tsurugi_pss/7_eco.odb"]
+release = true
+
+[[fault]]
+name = "port_register_late"
+build = "python3 tests/faults/edit_odb.py build/tsurugi_pss/7_eco.odb clock --register u_stream_in.input_offered_reg --buffers 6"
+command = "make check-clock-built"
+says = "Clock report bounds missed: port registers"
+needs = ["build/tsurugi_pss/7_eco.odb", "build/tsurugi_pss/7_eco.spef"]
+release = true
+
+[[fault]]
+name = "sliced_register_off_slot"
+build = "python3 tests/faults/edit_odb.py build/tsurugi_pss/7_eco.odb slot --distance 20"
+command = "make check-final-floorplan-built"
+says = "MISS  sliced registers"
+needs = ["build/tsurugi_pss/7_eco.odb"]
+release = true

@@ -141,7 +141,7 @@ lassign [::clock_arrival::measure clk] name found means
 set mean [sta::time_sta_ui [dict get $means slow]]
 set offsets [lmap {name pin} $port_pins { expr {[clock_latency_ps $pin slow] - $mean} }]
 set spread [tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }]]
-puts [format "CLOCK port registers slow: %d registers, %s ps about the mean at most, bound 30.0 ps" [llength $offsets] [ps $spread]]
+puts [format "CLOCK port registers slow: %d registers, %.1f ps about the mean at most, bound 30.0 ps" [llength $offsets] $spread]
 if {$spread > 30.0} {
   lappend misses [format "port registers %.1f ps from the mean at SS" $spread]
 }

@@ -12,6 +12,7 @@ VT_DESIGN ?= $(CHECKS_FLOW)/7_eco.odb
 
 .PHONY: checks checks-synth check-scan check-scan-stitched check-xprop check-power check-power-synth check-vt check-vt-synth
 .PHONY: checks-self-test self-test-scan self-test-xprop self-test-power self-test-vt
+.PHONY: check-xprop-built check-clock-built check-final-floorplan-built
 
 checks: check-scan check-xprop check-power check-vt
 
@@ -41,6 +42,20 @@ check-vt:
 
 check-vt-synth: $(CHECKS_FLOW)/1_synth.v
 	$(CHECKS)/vt_mix $(CHECKS_FLOW)/1_synth.v
+
+# On the build as it stands
+# The planted faults run these in a copy of the project, where a prerequisite that reaches a flow
+# stage would start the flow again.
+check-xprop-built:
+	$(CHECKS)/xprop elaborated $(CHECKS_FLOW)/1_synth.v
+
+check-clock-built:
+	@mkdir -p $(CHECKS_FLOW)/reports/own
+	CLOCK_REPORT_DB=7_eco.odb openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) \
+	  -log $(CHECKS_FLOW)/reports/own/clock_report.log flow/scripts/clock_report.tcl
+
+check-final-floorplan-built:
+	python3 flow/scripts/check_floorplan.py --final $(CHECKS_FLOW)/7_eco.odb
 
 # Each check seen to fail on its bad input
 checks-self-test: self-test-scan self-test-xprop self-test-power self-test-vt
