@@ -33,7 +33,11 @@ set port_pins [port_register_clock_pins]
 set early_ports [dict size [report_port_registers "ECO start, port registers" $port_pins]]
 set late_ports [late_port_registers $port_pins]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $early_ports == 0 && $late_ports == 0} {
+# Setup is repaired to a margin of 12 ps, so that a metal-only change later can't take the block past
+# the bound: on extracted wires the fourth pass's worst path (accumulator select to write data) met
+# setup by 0.0 ps.
+set setup_margin 12
+if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= 0 && $electrical == 0 && $early_ports == 0 && $late_ports == 0} {
   puts "ECO: no miss, the layout stays as it is"
 } else {
   # placement before the repair
@@ -59,7 +63,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0 && $early_ports ==
     read_sdc $design_sdc
   }
   repair_design
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 5
