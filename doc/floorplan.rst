@@ -12,34 +12,45 @@ printed again by each run into ``reports/`` of its build folder.
 Outline
 -------
 
-The core is sized so that standard cells and macros fill 54% of it. The cell
-area counts every flop at the area of its scan twin (``SDFHx1`` in place of
-``DFFHQNx1``), because the scan swap follows the floorplan. The die is the core
-plus a margin of 2.16 um on every side, which is a whole number of rows
-(0.27 um) and of M1 pitches (0.036 um), so rows and tracks keep the kit's grid.
-The die height ``h`` follows from
+The outline was sized at RTL freeze so that the frozen netlist's standard
+cells and macros filled 54% of the core, and it has been fixed since: the
+floorplan script takes the die and the core as constants, so that a later RTL
+change can't move the outline. The cell area counts every flop at the area of
+its scan twin (``SDFHx1`` in place of ``DFFHQNx1``), because the scan swap
+follows the floorplan. The die is the core plus a margin of 2.16 um on every
+side, which is a whole number of rows (0.27 um) and of M1 pitches (0.036 um),
+so rows and tracks keep the kit's grid, and the script stops if the core is
+not a whole number of rows and of site pairs. At freeze the die height ``h``
+came from
 
 .. math::
 
    (1.4\,h - 2m)(h - 2m) = \frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.54}
 
-with margin ``m``, and the core is then rounded to whole rows in height and to
-an even number of sites in width.
+with margin ``m``, with the core rounded to whole rows in height and to an
+even number of sites in width. The die area, 39,485 um2, is the
+specification's bound on it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Value
+     - At freeze (``10b7c59``)
+     - Now (``f52b0dc``, run fourth-pass)
    * - Cell area with scan flops
      - 7,954 um2
+     - 7,957 um2
    * - Macro area (nine macros at two lanes)
+     - 12,452 um2
      - 12,452 um2
    * - Core
      - 230.796 x 163.620 um
+     - 230.796 x 163.620 um
    * - Die
      - 235.116 x 167.940 um (1.400:1)
+     - 235.116 x 167.940 um (1.400:1)
    * - Utilization at the floorplan
+     - 54.0%
      - 54.0%
 
 The 54% is set by the macro row more than by the cells. The row is 158.3 um of
@@ -49,8 +60,7 @@ today's cells and macros fill 58%. At 54% each channel gains about 2 um over
 its minimum, and the cells have 25,300 um2 outside the macros, a mean density
 of 31%. That leaves room for the growth that repair, the clock tree and hold
 buffers bring after placement (8 to 24% of cell area on this kit), and for the
-half-density lane rows described below. The utilization is a constant of the
-floorplan script and is fixed at RTL freeze.
+half-density lane rows described below.
 
 Macro row
 ---------
@@ -337,7 +347,8 @@ Checks
 ------
 
 ``flow/scripts/check_floorplan.py`` holds the build to the targets of this
-page: utilization at the floorplan within one point of 54%, aspect 1.4:1,
+page: the die fixed at 235.116 x 167.940 um, utilization at the floorplan
+within one point of 54%, aspect 1.4:1,
 every macro in R0 or MY, on the manufacturing grid and in the north row, no
 row or cell within 1 um of a macro, every port on its edge, straps on M8 and
 M9 only, rails on M1 and M2, signal wires and routing settings on M1 to M7, every

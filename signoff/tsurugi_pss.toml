@@ -83,6 +83,15 @@ names = [
 ]
 reason = "the zero fields of a report beat (bits 31:18, 47:41, 51 and 63:54), as the specification's Report section gives them"
 
+# Committed hand-off views, refreshed by make release, against the views built from the final layout
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/tsurugi_pss/views/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/tsurugi_pss/views/*.lib"
+
 # Planted faults of the own checks
 # Each plants one bad input in signoff's copy of the project and its build, and the own check must
 # fail on it. The build commands overwrite the built file they name, so they are run by signoff only.
