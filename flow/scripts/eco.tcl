@@ -62,6 +62,38 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= 0 && $electrical == 
     balance_port_registers 0
     read_sdc $design_sdc
   }
+
+  # port registers at the far end of a trunk net
+  # A late port register that the tree stage moved up to a trunk net can sit far from the trunk's
+  # buffer, where its clock slew passes the clocks check's 60 ps (66.9 ps at SS in the fourth pass,
+  # and no clock net of its gate has a driver within 30 um that is clocked near the mean). Those of
+  # one net get a buffer of their own beside them.
+  set far {}
+  dict for {name pin} $port_pins {
+    if {[get_property $pin slew_max] > 45.0} {
+      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+      dict lappend far [[$iterm getNet] getName] $pin
+    }
+  }
+  set added 0
+  dict for {net_name group} $far {
+    set xs {}
+    set ys {}
+    foreach pin $group {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      lappend xs [expr {[$box xMin] / double($dbu)}]
+      lappend ys [expr {[$box yMin] / double($dbu)}]
+    }
+    set name port_clock_slew_$added
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $group \
+      -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+      -buffer_name $name -net_name ${name}_net
+    set new_net [[[sta::sta_to_db_inst [[lindex $group 0] instance]] findITerm CLK] getNet]
+    $new_net setSigType CLOCK
+    puts "Port registers: [llength $group] on $net_name buffered by [[[$new_net getFirstOutput] getInst] getName] for clock slew"
+    incr added
+  }
+  report_port_registers "Port registers after the trunk moves" $port_pins
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
