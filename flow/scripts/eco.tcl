@@ -64,10 +64,11 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= 0 && $electrical == 
   }
 
   # port registers at the far end of a trunk net
-  # A late port register that the tree stage moved up to a trunk net can sit far from the trunk's
-  # buffer, where its clock slew passes the clocks check's 60 ps (66.9 ps at SS in the fourth pass,
-  # and no clock net of its gate has a driver within 30 um that is clocked near the mean). Those of
-  # one net get a buffer of their own beside them.
+  # A late port register that the tree stage moved up to a trunk net shares it with the leaf buffers'
+  # inputs, where its clock slew passes the clocks check's 60 ps (66.9 ps at SS in the fourth pass).
+  # Those of one net get a buffer of their own beside them, fed from the trunk buffer's input net, so
+  # that it stands in for the trunk buffer's stage: fed from the trunk net itself, it put them 36.8 ps
+  # late about the mean at SS.
   set far {}
   dict for {name pin} $port_pins {
     if {[get_property $pin slew_max] > 45.0} {
@@ -90,6 +91,10 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= 0 && $electrical == 
       -buffer_name $name -net_name ${name}_net
     set new_net [[[sta::sta_to_db_inst [[lindex $group 0] instance]] findITerm CLK] getNet]
     $new_net setSigType CLOCK
+    set trunk_input [[[[[$block findNet $net_name] getFirstOutput] getInst] findITerm A] getNet]
+    set buffer_input [[[$new_net getFirstOutput] getInst] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $trunk_input
     puts "Port registers: [llength $group] on $net_name buffered by [[[$new_net getFirstOutput] getInst] getName] for clock slew"
     incr added
   }
