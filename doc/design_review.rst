@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below was shown with a failing case, and the plan and
 the specification carry each fix. The second table holds the findings of a
-later review of the plan, taken up after RTL work had started.
+later review of the plan, taken up after RTL work had started, and the third
+those of a review of the third full pass.
 
 First review
 ------------
@@ -196,3 +197,69 @@ Second review
        accumulated.
      - Bench runs ``abort`` and ``abort_sweep`` (sixteen aborts across forward
        and correlation slots)
+
+Third review
+------------
+
+A review of the third full pass (run third-pass) looked for figures at the
+edge of a bound. Each finding below was fixed at its cause and shown in run
+fourth-pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - The accumulator slice's offset-to-write-data path limits setup at SS
+       in every pass: +2.2 ps at placement, -9.0 ps extracted in the first
+       pass, -3.5 ps extracted before the third pass's ECO and +3.1 ps after
+       it. About 270 ps of it is the decode tree that fans ``sum_offset`` out
+       to 48 field selects ahead of the 18-bit add.
+     - Serious
+     - The field select is decoded one stage earlier and registered one-hot
+       (``read_select``, ``sum_select``), with the latency unchanged (commit
+       ``f52b0dc``).
+     - Run fourth-pass (setup at SS 0.0 ps extracted before the ECO and +20.5 ps on the final layout, against -3.5 and +3.1 ps in run third-pass)
+   * - TR-2
+     - Port registers lie up to 44.3 ps late about the mean at SS, against
+       the 47.2 ps of the clocks check. Balance buffers placed on M5 wire
+       estimates, which put the extracted mean 53.7 ps too high, overshot
+       once the wires were extracted, and late registers were never moved.
+     - Serious
+     - The tree is timed with M7's wire values, which track extraction
+       within 12 ps at the mean and 3 ps at the port registers, and a late
+       port register moves a level up the tree, at the tree stage and in the
+       ECO. The clock report fails beyond 30 ps.
+     - Run fourth-pass (port registers -10.0 to +14.6 ps about the mean at SS in the clock report, against -2.4 to +44.3; sign-off's clocks check gives 41.0 ps, on a register that the flow's search for port registers misses, so the 30 ps target is not met)
+   * - TR-3
+     - 3,034 hold buffers, half of them (1,490) on shift paths between flops
+       on different leaf nets of one branch, where the hold check sees about
+       17 ps of derate and uncertainty against 26 ps of clock-to-output.
+     - Minor
+     - Each root-branch run of a chain is regrouped by leaf net after the
+       tree, and hold is repaired at the tree stage and in the ECO only, not
+       on global-route parasitics that overstate the tree.
+     - Run fourth-pass and ``make hold-report`` (1,240 hold buffers on the final layout against 3,034; scan shift 1,490 to 267 at the tree stage)
+   * - TR-4
+     - Mutants 6, 9 and 91 make SRAM accesses that the schedule does not
+       need, and mutant 6 holds the front-end clock gate open, yet no test
+       fails on them.
+     - Minor
+     - The specification gives each macro's accesses per search, the
+       transpose read's tie to its write, and the closing of the root gates
+       after an idle event. An extra testbench checks them.
+     - Run mutants-activity (28 of 30 and 19 of 20 caught, only 2, 21 and 92
+       survive)
+   * - TR-5
+     - The layout picture of the third pass is covered by the M9 straps, so
+       the macro row, the register rows and the cell density can't be read.
+     - Minor
+     - ``make picture`` writes a placement picture without supply and a
+       routing picture of M2 to M7.
+     - Run fourth-pass (``fourth-pass-placement.png``,
+       ``fourth-pass-routing.png``)

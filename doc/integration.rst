@@ -1,69 +1,573 @@
 TSURUGI-PSS integration notes
 =============================
 
-TSURUGI-PSS is delivered as one flat ASAP7 hard macro with its abstract LEF,
-Liberty timing models at SS and FF, the Verilog netlist, SPEF and the SDC of
-each mode. ``make views`` writes them into ``build/tsurugi_pss/views``. This
-page lists what the chip level must provide and what it can rely on.
+TSURUGI-PSS is one flat ASAP7 hard macro with one clock, one supply and 153
+signal pins. Release 1.0 of the block is the layout of run fourth-pass, built
+from commit 988369c. Its views are the abstract LEF, Liberty
+timing models at SS and FF, the Verilog netlist, SPEF, the GDS and the
+constraints of both modes. Figures on this page come from run fourth-pass
+unless they name another run, and those that rest on the SRAM macros'
+typical-only views are marked as estimates.
+
+Outline and orientation
+-----------------------
+
+The block is a rectangle of 235.116 x 167.940 um (LEF class ``BLOCK``,
+origin at the lower-left corner), 1.4 times wider than tall, with the core
+inset by 2.16 um on every side. All nine SRAM macros sit in one row along the
+north edge. The sample stream enters at the west edge and the results leave
+at the east edge, while reset and test use the south edge. The north edge has
+no pin. The floorplan script fixes the outline at the outline of RTL freeze,
+so a change of the netlist can't move it.
+
+The block was built and signed off in R0. The west and east pins are on M4,
+a horizontal layer, and the south pins on M5, a vertical one, so the chip
+level can mirror the block or turn it by 180 degrees but not by 90. The LEF
+states no symmetry.
+
+The abstract LEF obstructs M1 to M9 over the bounding box of the block's
+shapes, which is the whole width and the height from y = 0 to
+165.923 um. No chip-level wire can cross the block on any layer.
+
+Pins
+----
+
+The floorplan script places the pins by rule. The port name sets the edge,
+the layer and a stretch of the edge, buses go in bit order, and the pin
+placer then picks each pin's point inside its stretch. The west and east
+pins share the band from y = 4.160 to 79.696 um below the macro row. The
+south edge is cut into nine equal slots of 25.644 um from x = 2.160 um, with
+reset and scan enable in slot 0 and chain ``k`` in slot ``k + 1``. The
+points below are those of the LEF of run third-pass, and the floorplan
+database of run fourth-pass puts every pin at the same point. Each pin is a
+shape 0.084 um deep into the block and 0.024 um wide, centred on the
+coordinate given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Layer
+     - Centre (um)
+   * - ``clk``
+     - in
+     - west
+     - M4
+     - y 73.260
+   * - ``s_axis_tready``
+     - out
+     - west
+     - M4
+     - y 73.356
+   * - ``s_axis_tvalid``
+     - in
+     - west
+     - M4
+     - y 73.452
+   * - ``s_axis_tlast``
+     - in
+     - west
+     - M4
+     - y 73.548
+   * - ``s_axis_tdata[63:0]``
+     - in
+     - west
+     - M4
+     - y 79.692 (bit 0) down to 73.644 (bit 63), 0.096 apart
+   * - ``m_axis_tdata[63:0]``
+     - out
+     - east
+     - M4
+     - y 74.028 (bit 0) down to 67.980 (bit 63), 0.096 apart
+   * - ``m_axis_tlast``
+     - out
+     - east
+     - M4
+     - y 79.500
+   * - ``m_axis_tvalid``
+     - out
+     - east
+     - M4
+     - y 79.596
+   * - ``m_axis_tready``
+     - in
+     - east
+     - M4
+     - y 79.692
+   * - ``rst_n``
+     - in
+     - south
+     - M5
+     - x 27.660
+   * - ``scan_en``
+     - in
+     - south
+     - M5
+     - x 27.756
+
+The scan ports are all on M5 on the south edge, both ends of a chain in its
+own slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Slot (x, um)
+     - ``scan_in[k]`` (x, um)
+     - ``scan_out[k]`` (x, um)
+   * - 0
+     - 27.804 to 53.448
+     - 27.852
+     - 53.388
+   * - 1
+     - 53.448 to 79.092
+     - 53.484
+     - 79.020
+   * - 2
+     - 79.092 to 104.736
+     - 79.116
+     - 104.652
+   * - 3
+     - 104.736 to 130.380
+     - 104.748
+     - 117.516
+   * - 4
+     - 130.380 to 156.024
+     - 130.476
+     - 130.380
+   * - 5
+     - 156.024 to 181.668
+     - 156.204
+     - 156.108
+   * - 6
+     - 181.668 to 207.312
+     - 181.836
+     - 181.740
+   * - 7
+     - 207.312 to 232.956
+     - 207.468
+     - 207.372
+
+Supply
+------
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are its M9
+straps, which run north to south across the core. The chip-level grid
+connects to them from above, and there is no ring and no supply pin on the
+die edge. The straps below are those of the LEF of run third-pass, and the
+grid database of run fourth-pass has every strap at the same place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - LEF use
+     - Layer
+     - Straps
+     - Centres (x, um)
+     - Extent (y, um)
+   * - ``VDD``
+     - power
+     - M9
+     - 29, each 1.6 um wide
+     - 8.196 + 8k for k = 0 to 28 (8.196 to 232.196)
+     - 2.151 to 165.789
+   * - ``VSS``
+     - ground
+     - M9
+     - 29, each 1.6 um wide
+     - 4.196 + 8k for k = 0 to 28 (4.196 to 228.196)
+     - 2.120 to 165.820
+
+Inside the block, M1 rails run along every row boundary with an M2 rail over
+each, and via stacks join every strap to each M2 rail and each macro M4 rail
+of its net that it crosses. M5 to M8 carry no strap, as the floorplan
+document explains (section Power grid). The Liberty views list ``VDD`` and
+``VSS`` as plain input pins with no capacitance and no ``pg_pin`` group, and
+the netlist has no supply ports, so the chip level takes the supplies from
+the LEF alone.
+
+Static IR drop was analysed at 0.7 V with the workload's power at TT
+(86.6 mW, of which 44.7 mW in the macros) and ideal
+supplies on the 29 straps of each net. The macro power is the
+specification's 2 mW per ``fakeram7_256x256`` and 1 mW per other macro, so
+the drop is an estimate. The chip-level grid's own drop adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop, run fourth-pass (estimate)
+     - Worst point
+     - Limit
+   * - ``VDD``
+     - 1.47% (10.3 mV)
+     - ``macro_clock_tap_3``
+     - 3%
+   * - ``VSS``
+     - 1.30% (9.1 mV)
+     - ``gen_lane[0].u_lane.u_transpose.u_macro``
+     - 3%
 
 Clock
 -----
 
 ``clk`` is the only clock. It runs at 943 ps in functional mode and at 10 ns
-for scan shift, on the same pin at the west edge. The block's own tree starts
-at the root clock gates beside the pin, so the chip-level tree should end at
-the pin with a driver no stronger than ``BUFx4_ASAP7_75t_L``, which is what
-the block was timed with. Port budgets count from the mean clock arrival at
-the block's registers, and the Liberty models carry that latency in their
-arcs.
+in scan shift, on the same pin. The block's tree starts at five root clock
+gates beside the pin (front end, lane 0, lane 1, accumulator and peak unit)
+and an ungated branch for the input register, the skid buffer, the header
+decode, the wake-up control and the reset synchronizer. The pin loads the
+chip-level tree with 20.9 fF in the SS view and
+21.3 fF in the FF view. The block was signed off with a
+``BUFx4_ASAP7_75t_L`` driving every input, ``clk`` included, and with 28 ps of
+setup and 8 ps of hold uncertainty. The views carry no uncertainty, so the
+chip level adds its own.
+
+Once a report has left and no packet follows, every root gate closes and
+only the ungated branch stays clocked. A header wakes the block in one cycle,
+so the host needs no wake-up protocol.
+
+Insertion delay from the ``clk`` pin, run fourth-pass (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Corner
+     - Min
+     - Mean
+     - Max
+     - Spread
+   * - Clock report
+     - SS
+     - 305.9
+     - 349.0
+     - 417.2
+     - 111.2
+   * - Clock report
+     - FF
+     - 176.8
+     - 212.2
+     - 268.7
+     - 91.9
+   * - SS view (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - SS
+     - 211.9
+     -
+     - 415.9
+     -
+   * - FF view (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - FF
+     - 133.7
+     -
+     - 283.8
+     -
+
+The clock report takes each of the 8,652 register clock pins (flops
+and scan lockup latches, not the macros) midway between its early and late
+arrival. The views give the earliest and the latest arrival with the block's
+derates applied, rise and fall apart, so they span wider. These are the
+values that a chip-level clock tree balances to.
+
+Port timing
+-----------
+
+The SDC of each mode gives every port a budget as an input or output delay
+counted from the mean clock arrival at the block's registers, and the block
+was closed against these budgets. The Liberty views count from the ``clk``
+pin and carry the insertion delay, so the chip level times the ports with
+the views, and the budgets show what the block assumed. Every port arc starts
+or ends at a register and passes no SRAM macro.
+
+The views were written from the ECO database with extracted wires, in
+functional mode, with the block's derates (5% on cells and wires, 10% on the
+SRAM macros), no driving cell, no clock uncertainty and a source latency of 0.
+The derates stay in because a chip-level derate reaches a view's delay arcs
+but not its setup and hold values. Each view is written in a session that
+loads the cell libraries of its own corner only, since with both loaded the FF
+view would take the SS clock-to-output and hide hold at the chip level. An
+input carries one setup and one hold value, whatever its slew. Clock-to-output
+is read at 5.76 fF, the table point nearest the 5 fF load that the block was
+timed with. A row that covers a bus gives its worst bit, and each figure is
+the worse of rise and fall (for clock-to-output, the range over both).
+
+.. list-table:: Port budgets and view figures, run fourth-pass (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget in the functional SDC
+     - SS view, 0.63 V, 100 C
+     - FF view, 0.77 V, 0 C
+   * - ``s_axis_tdata[63:0]``
+     - input delay 420 max, 0 min
+     - setup -125.9, hold +217.7
+     - setup -98.3, hold +147.0
+   * - ``s_axis_tvalid``
+     - input delay 420 max, 0 min
+     - setup -127.5, hold +162.7
+     - setup -98.9, hold +120.4
+   * - ``s_axis_tlast``
+     - input delay 420 max, 0 min
+     - setup -146.7, hold +185.0
+     - setup -110.5, hold +131.5
+   * - ``s_axis_tready``
+     - output delay 420 max, 0 min
+     - 597.6 to 613.3
+     - 346.5 to 355.3
+   * - ``m_axis_tready``
+     - input delay 380 max, 0 min
+     - setup +55.4, hold +200.4
+     - setup +0.7, hold +143.4
+   * - ``m_axis_tdata[63:0]``
+     - output delay 380 max, 0 min
+     - 438.8 to 463.5
+     - 265.3 to 277.1
+   * - ``m_axis_tvalid``
+     - output delay 380 max, 0 min
+     - 607.2 to 616.4
+     - 353.5 to 353.7
+   * - ``m_axis_tlast``
+     - output delay 380 max, 0 min
+     - 454.6 to 457.5
+     - 273.9 to 274.6
+   * - ``scan_in[7:0]``
+     - input delay 282.9 max (30% of the period), 0 min
+     - setup -129.3, hold +252.0
+     - setup -107.7, hold +161.4
+   * - ``scan_out[7:0]``
+     - output delay 282.9 max (30% of the period), 0 min
+     - 454.9 to 527.0
+     - 261.6 to 300.3
+   * - ``rst_n``
+     - maximum delay of 943 from the pin, no hold check
+     - setup -185.7
+     - setup -106.1
+   * - ``scan_en``
+     - held at 0
+     - no arc
+     - no arc
+
+Three ports are not wired straight to or from a register. ``m_axis_tready``
+drives the output register's load enable through one multiplexer, because an
+AXI4-Stream source must advance in the cycle of the handshake, which is why it
+has the largest setup of the inputs. ``s_axis_tready`` and ``m_axis_tvalid``
+are registered values ANDed with the synchronized reset. The path to
+``m_axis_tvalid`` starts at the synchronizer's second stage
+(``reset_released_reg``), which lay near the west edge in run third-pass, and
+crosses the block to the east edge, so its clock-to-output is the longest.
+
+Bits 31:18, 47:41, 51 and 63:54 of ``m_axis_tdata`` are the zero fields of a
+report beat and are driven by constants, so the views give them no arc.
+
+Every input has a minimum input delay of 0 in the block's SDC, so the data
+must not change before the mean clock arrival at the registers. In run
+third-pass the block's worst hold paths started at ``s_axis_tdata``, so the
+hold values of the views are binding at the chip level.
 
 Reset
 -----
 
-``rst_n`` is asynchronous at the pin and enters a two-flop synchronizer, so
-it needs no timing at the chip level beyond a bound of one clock period. It
-must be held low for at least four clock cycles with the clock running. The
-internal reset asserts two edges after ``rst_n`` falls, and both stream ports
-are closed while it is asserted.
+``rst_n`` is asynchronous at the pin. It enters the two-flop synchronizer
+``u_reset_sync`` (stages ``u_reset_sync.first_stage_reg`` and
+``reset_released_reg``). The internal reset asserts at the second rising edge
+of ``clk`` after ``rst_n`` falls, clears the registers at the third and is
+released at the second rising edge after ``rst_n`` rises. ``rst_n`` must stay
+low for at least four cycles with the clock running. While the internal reset
+is asserted, ``s_axis_tready`` and ``m_axis_tvalid`` are low and every root
+clock gate is forced open. Reset does not clear the SRAM macros, so the roots
+loaded before reset stay in use. The first beat may be offered in the first
+cycle after ``rst_n`` rises, and the interface specification (section Reset)
+gives the rest of the behaviour.
 
-Ports and budgets
------------------
-
-========================== ============ ===================================
-ports                      edge         budget outside the block
-========================== ============ ===================================
-``s_axis_*``, ``clk``      west         420 ps in both directions
-``m_axis_*``               east         380 ps in both directions
-``rst_n``, ``scan_*``      south        30% of the period
-========================== ============ ===================================
-
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every
-output loaded with 5 fF. Two ports do not come straight from a register.
-``m_axis_tready`` steers the result-port registers through one multiplexer,
-because an AXI4-Stream source must advance in the cycle of the handshake.
-``s_axis_tready`` and ``m_axis_tvalid`` pass an AND gate with the synchronized
-reset.
+The block's constraints bound the path from the pin to the first stage to
+943 ps, ignoring clock latency, and set no hold check on ``rst_n``. The setup
+value that the views give ``rst_n`` comes from that bound and not from a
+capture requirement, so the chip level can treat ``rst_n`` as an asynchronous
+input as long as it is free of glitches.
 
 Test
 ----
 
-``scan_en`` selects scan shift and opens every clock gate. It is held at 0 in
-functional mode and at 1 in shift mode, and it is not timed at speed, so the
-chip level must keep it static in functional mode. The block has eight scan
-chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Capture uses the
-functional clock with ``scan_en`` low.
+Every flop is a scan flop (``SDFHx*``, which has only ``QN``), and the
+flops are stitched after placement into eight chains from ``scan_in[k]`` to
+``scan_out[k]``. Chain ``k`` takes the flops of the ``k``-th of eight strips
+of equal flop count, counted from the west, so that it matches its pin slot.
+Each flop passes its scan bit on inverted, and a chain of odd length drives
+``scan_out`` through an inverter, so every chain repeats ``scan_in`` at
+``scan_out`` after as many shift cycles as it has flops. Flop ``j`` of a
+chain (from 0) holds the bit shifted in inverted ``j`` times. Where a chain
+passes from one clock branch to another it goes through a lockup latch that
+is open while the launching branch's clock is low. The two reset
+synchronizer stages always shift one after the other.
 
-Power
------
+.. list-table:: Scan chains, run fourth-pass
+   :header-rows: 1
 
-The block has one supply, ``VDD`` and ``VSS``, on vertical M9 straps 1.6 um
-wide, one of each net every 8 um, which are its supply pins and which the
-chip-level grid joins from above. M8 holds only the pads of the via stacks
-under them; the abstract LEF blocks M1 to M9 over the whole block. Signals use M1 to M7 only. The static
-IR-drop limit is 3% per rail inside the block, so the chip level keeps its
-own share of the drop apart from it.
+   * - Item
+     - Value
+   * - Chains
+     - 8
+   * - Flops on the chains
+     - 8,634 (every flop)
+   * - Flops a chain
+     - 1,079 to 1,080
+   * - Lockup latches
+     - 18
+   * - Shift cycles to flush each chain (routed netlist)
+     - 1,079 to 1,080
 
-The detector idles for most of each search period. Once a report has left
-and no packet follows, every clock gate closes and only the input register,
-the skid buffer and the wake-up control stay clocked. A header wakes the
-block in one cycle, so the host needs no wake-up protocol.
+``scan_en`` selects the scan input of every flop and forces every root clock
+gate open through its test enable. Its net has a buffer tree over about
+8,600 loads, and the pin loads the chip level with 24.0 fF
+in the SS view and 27.1 fF in the FF view. Capture uses the
+functional clock with ``scan_en`` low, so it is timed by the functional mode.
+
+.. list-table:: Test constraints by mode
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``scan_en``
+     - Port budgets
+     - Constraints
+   * - Functional
+     - 943 ps
+     - 0 by case analysis
+     - sample stream 420 ps, result stream 380 ps, scan ports 30% of the
+       period, all with a minimum of 0
+     - ``tsurugi_pss.func.sdc``
+   * - Scan shift
+     - 10 ns
+     - 1 by case analysis
+     - 30% of the period (3,000 ps) on every port, with a minimum of 0
+     - ``tsurugi_pss.shift.sdc``
+
+Both modes share the derates, the ``BUFx4_ASAP7_75t_L`` drivers, the 5 fF
+loads, the 28 ps and 8 ps of uncertainty and the reset bound of 943 ps.
+Sign-off times both modes at SS, TT and FF. The worst setup slack in shift
+mode at SS is +831.6 ps (``rst_n`` to ``u_reset_sync.first_stage_reg/D``). Neither mode
+times a change of ``scan_en``, so the tester must let it settle between shift
+and capture, and the chip level must hold it at 0 in functional mode. The
+views are of the functional mode only, and no view of the shift mode is
+delivered.
+
+Sign-off's equivalence check compares the netlists with ``scan_en`` at 0, so
+the chains themselves are covered only by the flush check, which traces them
+on the routed netlist and shifts a pattern through each. No ATPG was run, and
+there is no fault coverage figure for the block.
+
+SRAM macros
+-----------
+
+The nine SRAM macros are the kit's abstract memories: one
+``fakeram_256x128``, three ``fakeram_256x64``, two ``fakeregfile_128x64``
+and three ``fakeram7_256x256``. Each comes with a LEF and a single typical
+Liberty view (0.7 V, 25 C) and has no layout. Both views of the block use
+that one typical view for the macros, derated by 10% instead of the 5% of
+the cells. Every figure that rests on them is an estimate: the timing of
+paths into and out of the macros, the power, the static IR drop and the idle
+power share. The port figures above do not pass through a macro. The GDS
+holds the macros as black boxes, and sign-off's DRC and LVS took them as
+their LEF pins, as a chip-level DRC or LVS of this GDS will too.
+
+Known weaknesses
+----------------
+
+These come from the run records, with the figures of run fourth-pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness
+     - Figure
+     - What it means at the chip level
+   * - Port registers about the mean clock arrival at SS
+     - within 41.0 ps, against the clocks check's bound of
+       47.2 ps (5% of the period)
+     - The ports' Liberty figures carry the spread. The worst register,
+       ``u_stream_in.ready_reg`` (41 ps early), is one that the flow's search
+       for port registers misses, because it takes only the worst path into
+       each output; the others lie within 14.6 ps.
+   * - Thin hold margin
+     - +1.6 ps (FF, ``u_stream_in.skid_data[0]_reg[42]/QN`` to ``ring_write_pairs_reg[42]/D``)
+     - The worst hold path is inside the block, between the input skid
+       buffer and the ring write register; the input ports' minimum input
+       delay of 0 and the views' hold values are binding at the chip level.
+   * - Setup margin at SS
+     - +20.5 ps (``u_accumulator.gen_slice[1].u_slice.sum_select_reg[4]/QN`` to ``u_accumulator.gen_slice[1].u_slice.memory_write_data_reg[187]/D``)
+     - None at the ports. In the first three full passes the accumulator
+       slices' offset-to-write-data path set the worst setup at SS, and
+       commit ``f52b0dc`` registers the offset's field select a stage
+       earlier to shorten it.
+   * - SRAM macros with typical-only views and no layout
+     - timing through the macros, power and IR drop are estimates
+     - See SRAM macros above.
+   * - DRC deck run on part of the die
+     - 82 of 408 windows, and 35,892 markers of
+       15 rules that stock blocks break too, not judged
+     - No DRC of the whole die was run.
+   * - No antenna check
+     - the kit has no antenna rules
+     - Antenna is left to the chip level.
+   * - Throughput at two lanes
+     - 5,633 cycles per block of 128 pairs
+     - Within the two-lane bound of 6,144 but not the requirements'
+       three-lane figure of 4,096.
+
+Rebuilding the views
+--------------------
+
+Every view is rebuilt from the ECO database ``build/tsurugi_pss/7_eco.odb``
+into ``build/tsurugi_pss/views``, and a stage reruns only when the content of
+its inputs changes. The views rerun when the ECO database, the views script,
+the extraction or netlist script or the views' SDC changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+   * - ECO database and its GDS
+     - ``7_eco.odb``, ``7_eco.gds``
+     - ``make eco``
+   * - Every view below
+     - ``views/``
+     - ``make views``
+   * - Liberty at SS, with the LEF, netlist, SDC, GDS and slow SPEF
+     - ``tsurugi_pss_ss.lib``, ``tsurugi_pss.lef``, ``tsurugi_pss.v``,
+       ``tsurugi_pss.sdc``, ``tsurugi_pss.gds``, ``tsurugi_pss_slow.spef``
+     - ``make build/tsurugi_pss/views/tsurugi_pss_ss.lib``
+   * - Liberty at FF, with the fast SPEF
+     - ``tsurugi_pss_ff.lib``, ``tsurugi_pss_fast.spef``
+     - ``make build/tsurugi_pss/views/tsurugi_pss_ff.lib``
+   * - Sign-off of the ECO database and our own checks
+     - ``build/signoff/tsurugi_pss``, ``build/tsurugi_pss/reports/own``
+     - ``make signoff`` (``SIGNOFF_ARGS=--record`` renews the run figures)
+   * - Layout pictures for a run record
+     - ``runs/NAME-placement.png``, ``runs/NAME-routing.png``
+     - ``make picture PICTURE=runs/NAME``
+   * - Release archive and the committed hand-off folder
+     - ``build/tsurugi_pss/release/tsurugi_pss-1.0.tar.gz``, and
+       ``handoff/`` with the LEF, both Liberty files and ``MANIFEST.rst``
+     - ``make release RUN=fourth-pass``
+
+``make release`` first brings both Liberty views up to date. It needs the
+record of the run it names, and it writes the commit, the archive's SHA-256
+and the size and SHA-256 of every file into the manifest, along with any
+path in which the working tree differed from that commit. The LEF and
+Liberty files begin with a line that marks them as generated by
+``make views``, and the release stops on a view without it.
+
+The archive holds the GDS, the LEF, both Liberty files, the netlist, one
+SPEF (the two hold the same wires, because the kit has one set of extraction
+rules), the SDC of both modes with their common file, the SDC that the views
+were written with, and the run records. The mode constraints read the mean
+clock arrival through the sign-off tool's own ``sdc.tcl``, so they load only
+where the ``signoff`` command is installed. The ``tsurugi_pss.sdc`` that
+``make views`` also writes is the functional SDC as the ECO stage wrote it,
+with each port delay referred to the clock pin of one register near the mean
+arrival. All of these are the block's own constraints and none is meant for
+the chip level.

@@ -86,6 +86,25 @@ prints the longest as ``FIGURE block_cycles``. The load window runs from the
 fourth burst to the last, and the idle window from 1 us after the report to
 21 us after it.
 
+The workload run is the sustained run. It loads the three roots, sends a
+CONFIG of four occasions at product shift 5, and then four SAMPLES packets of
+640 pairs, each holding root 2 at a frequency offset of -1 bin and a delay of
+200 pairs in noise of rms 600, with no gap between packets. All 21
+correlations of every block run whatever the roots and offsets hold, so the
+block interval does not depend on them. The run does not exercise result
+back-pressure, a source at the 3.84 Msps line rate (the capture memory
+replays one pair a cycle, which is the harder case for throughput), searches
+of one or of sixteen occasions, aborts or reset, which other runs cover,
+and its switching activity comes from one noise realisation.
+
+``signoff/checks/idle_power`` runs the workload on the final netlist with
+the final SPEF, the same files that sign-off judges, and reports both
+figures of the sustained run: the block interval, with its multiple of the
+line rate (128 pairs in 5,633 cycles of 943 ps is 24.1 Msps, 6.28 times
+3.84 Msps, in run fourth-pass), and the standard-cell power of the idle
+window as a share of the load window. The macros' power comes from their
+typical-only views, so the power figures are estimates.
+
 Directed checks
 ---------------
 

@@ -18,4 +18,5 @@ place-trial  42a6291 placement          +2.2     0        -17.9     0        not
 first-pass   136064d final, extracted   -9.0     -9.0     -15.1     0        0       21,002 with macros
 second-pass  4169027 ECO, sign-off      +5.3     0        +4.9      0        0       21,032 with macros
 third-pass   95d7177 ECO, sign-off      +3.1     0        +5.1      0        0       21,031 with macros
+fourth-pass  988369c ECO, sign-off      +20.5    0        +1.6      0        0       20,761 with macros
 ============ ======= ================== ======== ======== ========= ======== ======= ==================

@@ -1,0 +1,210 @@
+TSURUGI-PSS release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of TSURUGI-PSS, the primary
+synchronization signal detector of a 5G handset modem. The block is one flat
+ASAP7 hard macro of 235.116 x 167.940 um with two correlation lanes and nine
+SRAM macros, clocked at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C. The release
+is the layout of run fourth-pass, built from commit 988369c
+through synthesis, floorplan, grid, placement, scan stitch, clock tree,
+routing, fill and the ECO stage, with the views of ``make views`` and the
+checks of ``make signoff``.
+
+``signoff run`` judged the ECO database in the ``func`` and ``shift`` modes
+at SS, TT and FF and gave SIGNOFF PASS (30 passed; not applicable: frozen,
+antenna, levels, record). A ``signoff run --release`` of the same database,
+which adds the planted faults of the own checks and counts the main
+testbench alone, had not finished when these notes were written, so release
+1.0 is not yet declared. The
+integration notes give the pins, supply, clock, port timing, reset and test
+of this release.
+
+Changes since run third-pass
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+     - Reason
+   * - The accumulator slice decodes the offset's field select one-hot into
+       a register a stage ahead of the sum, so the add and the word update
+       start from registers. Latency and results are unchanged.
+     - ``f52b0dc``
+     - The offset-to-write-data path set the worst setup at SS in every
+       earlier pass, and about 270 ps of it was the decode tree (run
+       place-trial).
+       It is the only change to the RTL since the freeze at ``10b7c59``.
+   * - The die and core are fixed at the outline of RTL freeze, and the
+       floorplan check holds the die to it.
+     - ``f2e2d42``
+     - A new netlist must not move the outline, the pins or the grid. The
+       floorplan and grid databases of run fourth-pass put every pin and
+       strap exactly where run third-pass did.
+   * - The throughput goal is the two-lane bound of 6,144 cycles a block,
+       and a goal of 39,486 um2 of die area is added.
+     - ``9ec75ed``
+     - The block is built with two lanes, which the requirements allow.
+
+Figures of the release
+----------------------
+
+The targets are those of the requirements. Results come from ``signoff run``
+of the ECO database of run fourth-pass and from our own checks in
+``make signoff``, unless the row says otherwise. Timing of paths into and
+out of the SRAM macros, power and IR drop rest on the macros' typical-only
+views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run fourth-pass
+   * - Clock, setup at SS with OCV and uncertainty
+     - 943 ps
+     - WNS +20.5 ps, extracted (``u_accumulator.gen_slice[1].u_slice.sum_select_reg[4]/QN`` to ``u_accumulator.gen_slice[1].u_slice.memory_write_data_reg[187]/D``), an
+       estimate where the path meets a macro
+   * - Hold at SS, TT and FF, both modes
+     - 0 ps
+     - +1.6 ps worst (FF, ``u_stream_in.skid_data[0]_reg[42]/QN`` to ``ring_write_pairs_reg[42]/D``)
+   * - Port registers about the mean clock arrival
+     - 5% of the period (47.2 ps)
+     - 41.0 ps at SS
+   * - Placement, WNS within 5% of the period
+     - -47 ps
+     - +46.1 ps, ideal clock
+   * - Hold buffers
+     - none set, about 4,000 on the macro inputs without early macro clock
+       taps (design review, DR-12)
+     - 1,148 at the tree stage, 0 at
+       global route, 92 in the ECO
+   * - Clock latency and spread
+     - registers on port paths near the mean
+     - mean 349.0 ps at SS, spread 111.2 ps (clock
+       report of the ECO database)
+   * - Routing
+     - no overflow, no router or deck marker
+     - global-route overflow 0, 0 router
+       violations, 0 deck markers in 82 of 408
+       windows
+   * - Static IR drop
+     - 3% per rail
+     - 1.47% on ``VDD``, 1.30% on ``VSS``, estimate
+   * - Size
+     - about 50,000 cells
+     - 54,084 cells at two lanes
+   * - Throughput at two lanes
+     - 6,144 cycles a block
+     - 5,633 cycles
+   * - Results against the model
+     - bit-exact
+     - 10 of 10 bench runs pass on the RTL, and
+       10 of 10 on the routed netlist
+   * - Outline
+     - 1.4:1, 54% at the floorplan
+     - 235.116 x 167.940 um, 54.0% at the floorplan,
+       55.3% after routing
+   * - Die area
+     - 39,486 um2
+     - 39,485.4 um2
+   * - Scripted registers from their slots
+     - 1 um
+     - 0.594 um
+   * - SLVT share
+     - 32% of cells
+     - 7.76%
+   * - Idle standard-cell power
+     - 15% of full load
+     - 1.94%, TT with extracted wires, estimate
+   * - Scan
+     - eight chains, flushed
+     - 8 chains of 1,079 to 1,080 flops, each
+       flushed in as many shift cycles
+   * - Signal and power layers
+     - signals on M1 to M7, straps on M8 and M9
+     - signals on M2 to M7, straps on M9, rails on M1 and M2
+   * - Coverage
+     - 90% of lines and branches
+     - 99.7% of lines, 99.0% of branches
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control logic
+     - 28 of 30, 19 of 20 in control logic
+
+Power over the workload's load window is 86.6 mW at TT, of which
+44.7 mW in the macros, an estimate that no target bounds.
+
+Views
+-----
+
+``make release RUN=fourth-pass`` packs the release into
+``build/tsurugi_pss/release/tsurugi_pss-1.0.tar.gz``, which unpacks into
+``tsurugi_pss-1.0/``, and refreshes the committed ``handoff/`` folder with the
+LEF, both Liberty files and ``MANIFEST.rst``. The manifest gives the commit,
+the archive's SHA-256 and the size and SHA-256 of every file in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in the archive
+     - Content
+   * - ``tsurugi_pss.lef``
+     - abstract with the signal pins, the M9 supply straps as pins, and M1
+       to M9 obstructed over the block
+   * - ``tsurugi_pss_ss.lib``
+     - timing model at SS, 0.63 V, 100 C, functional mode, extracted wires
+   * - ``tsurugi_pss_ff.lib``
+     - timing model at FF, 0.77 V, 0 C, functional mode, extracted wires
+   * - ``tsurugi_pss.v``
+     - netlist of the ECO database without fill, taps and decaps
+   * - ``tsurugi_pss.spef``
+     - parasitics of the routed wires (one file, because the kit has one
+       set of extraction rules)
+   * - ``tsurugi_pss.gds``
+     - layout of the ECO database, the SRAM macros as black boxes
+   * - ``constraints/``
+     - the SDC of the functional and scan shift modes, their common file and
+       the SDC that the Liberty views were written with
+   * - ``runs/``
+     - the run records with their pictures, and the recorded sign-off
+       figures
+
+Known weaknesses
+----------------
+
+* The block is built with two lanes and takes 5,633 cycles per
+  block of 128 sample pairs. That meets the two-lane bound of 6,144 but not
+  the requirements' three-lane figure of 4,096, which would take 74,104
+  cells against the estimate of 50,000 (run synth-lanes).
+* The port registers lie within 41.0 ps of the mean clock
+  arrival at SS, against a bound of 47.2 ps in sign-off's clocks check and
+  30 ps in the own clock report. Two lane input registers reach it only
+  through a clock buffer of their own, fed from a trunk buffer's input, that
+  the ECO stage adds.
+* The worst hold slack is +1.6 ps, and the minimum input delay of 0
+  at the ports is binding at the chip level.
+* The SRAM macros have abstract, typical-only views and no layout. Timing
+  through them, the power, the IR drop and the idle share are estimates,
+  and the GDS holds them as black boxes.
+* Sign-off's DRC deck ran on 82 of the die's 408 windows, and
+  the 35,892 markers of 15 rules that stock
+  blocks break too were not judged.
+
+What was not run
+----------------
+
+* No antenna check, because the kit has no antenna rules.
+* No device-level LVS, because the kit has no LVS deck. Sign-off traced the
+  GDS's metal and vias to the cells' pins.
+* No DRC of the whole die.
+* No ATPG, so there is no fault coverage figure. The scan flush check
+  traces the chains on the routed netlist and shifts a pattern through each,
+  and the equivalence check compares the netlists with ``scan_en`` at 0
+  only.
+* No view of the scan shift mode, which sign-off times inside the block at
+  10 ns.
+* No chip-level timing or IR analysis with these views, and no silicon.
