@@ -15,10 +15,10 @@ checks of ``make signoff``.
 
 ``signoff run`` judged the ECO database in the ``func`` and ``shift`` modes
 at SS, TT and FF and gave SIGNOFF PASS (30 passed; not applicable: frozen,
-antenna, levels, record). A ``signoff run --release`` of the same database,
+antenna, levels, record). ``signoff run --release`` of the same database,
 which adds the planted faults of the own checks and counts the main
-testbench alone, had not finished when these notes were written, so release
-1.0 is not yet declared. The
+testbench alone, gave SIGNOFF PASS with nothing open (31 passed; not
+applicable: frozen, antenna, levels), so this layout is release 1.0. The
 integration notes give the pins, supply, clock, port timing, reset and test
 of this release.
 

@@ -112,6 +112,14 @@ rate), SLVT 7.76% with every flop LVT, the clock report (insertion at SS
 registers 14.6 ps from the mean at SS, bound 30 ps) and the final floorplan
 (sliced registers 0.594 um from their slots).
 
+``signoff run --release`` of the same database, started at commit
+``b6c1e76`` beside the record run (the worktree moved to ``cb21b0a``, which
+adds this record and the new ``runs/signoff.csv``, before it compared the
+record): SIGNOFF PASS, 31 checks passed with nothing open, among them faults
+(6 of 6 planted faults caught by the own checks, in 1,484 s) and record (20
+of 20 figures within 2%). At a release the main testbench alone counts, and
+mutants passed with 26 of 30 and 18 of 20 (survivors 2, 6, 9, 21, 91, 92).
+
 An earlier record run of this pass, on the ECO with the trunk-net buffer fed
 from the trunk net itself, also gave SIGNOFF PASS (setup +17.2 ps, hold
 +2.7 ps), but its own clock report put the two buffered registers 36.8 ps

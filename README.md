@@ -17,10 +17,12 @@ GDS, gives `SIGNOFF PASS` from `signoff run --record` in the `func` and
 `shift` modes at SS, TT and FF (30 checks pass, frozen, antenna, levels and record not applicable), and every own check of
 `make signoff` passes (scan flush, four-state reset, idle power and the
 sustained run, SLVT share, clock report bounds, final floorplan and slots).
-`signoff/pending` holds no row. The release run (`signoff run --release`, which adds the planted faults
-of the own checks and holds the bench to the main testbench alone) had not
-finished when this was written; release 1.0 is therefore not yet declared.
-One figure misses its own target: sign-off's clocks check puts the port
+`signoff/pending` holds no row. **Release 1.0** is this layout: `signoff run --release` of the same
+database (started at commit `b6c1e76`, with the record and documents of
+`cb21b0a` in place by the time it compared the record) gave `SIGNOFF PASS`,
+31 checks passed with nothing open, including the six planted faults of the
+own checks and the record check. The hand-off views are in `handoff/` and
+`make release RUN=fourth-pass` builds the archive. One figure misses its own target: sign-off's clocks check puts the port
 registers within 41.0 ps of the mean at SS (bound 47.2 ps), because the
 flow's search for port registers takes only the worst path into each output
 and so never balanced `u_stream_in.ready_reg`, which the project's clock
