@@ -19,7 +19,8 @@ read_design = $(if $(wildcard design.json),$(shell python3 -c 'import json; desi
 RTL_FILES := $(call read_design," ".join(design["files"]))
 RTL_INCLUDES := $(call read_design," ".join(design["inc"] or []))
 CLOCK_PERIOD_PS := $(call read_design,round(design["clocks"][0]["period_ns"] * 1000))
-CONSTRAINTS := $(sort $(wildcard constraints/*))
+# The constraints that the layout stages read; the hand-off views' own SDC files restart no stage.
+CONSTRAINTS := constraints/tsurugi_pss.common.tcl constraints/tsurugi_pss.func.sdc constraints/tsurugi_pss.shift.sdc
 # The part of design.json that synthesis reads; bench settings do not restart the flow
 SYNTH_FIELDS := $(if $(wildcard design.json),$(shell python3 -c 'import json, hashlib; d = json.load(open("design.json")); print(hashlib.sha256(json.dumps([d[k] for k in ("top", "files", "inc", "clocks")]).encode()).hexdigest())'))
 

@@ -21,6 +21,7 @@ proc clock_latency_ps {pin corner} {
 }
 
 # register clock pins on paths from input ports or to output ports, clk and the reset aside
+# From each input, every endpoint; into each output, every startpoint.
 proc port_register_clock_pins {} {
   set block [ord::get_db_block]
   set found {}
@@ -38,10 +39,15 @@ proc port_register_clock_pins {} {
       }
     }
   }
+  # Every startpoint of every output, not the worst path's alone: the worst path into s_axis_tready starts
+  # at reset_released_reg, and a search of worst paths left u_stream_in.ready_reg unbalanced (run
+  # fourth-pass, 41 ps early at SS). A register startpoint comes back as its clock pin, a constant output
+  # as the port itself.
   foreach port [all_outputs] {
-    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100000 \
-                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      set start [[[$end path] start_path] pin]
+    foreach start [get_fanin -to $port -flat -startpoints_only] {
+      if {[$start is_top_level_port]} {
+        continue
+      }
       set inst [sta::sta_to_db_inst [$start instance]]
       if {$inst ne "NULL" && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         set clock_pin [sta::find_pin "[get_full_name [$start instance]]/CLK"]
