@@ -5,14 +5,16 @@ One row for each run that decided something. WNS and TNS are setup at SS,
 hold is at FF, and both come from the stage's own timing without extracted
 parasitics unless the row says otherwise. The first-pass row is extracted,
 with setup and hold from sign-off's timing of the final database; later rows
-are sign-off's timing of the ECO database. The record of each run is the file
-of its name in this folder.
+are sign-off's timing of the ECO database. The area is that of the standard
+cells and macros, in um2 (for the synthesis rows, the cells' area in the
+synthesised netlist, 9,917 and 7,328 um2, plus the macros'). The record of
+each run is the file of its name in this folder.
 
 ============ ======= ================== ======== ======== ========= ======== ======= ==================
 run          commit  stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC     area (um2)
 ============ ======= ================== ======== ======== ========= ======== ======= ==================
-synth-lanes  c3f6b20 synthesis, 3 lanes n/a      n/a      n/a       n/a      n/a     9,917 cells
-synth-lanes  10b7c59 synthesis, 2 lanes n/a      n/a      n/a       n/a      n/a     7,328 cells
+synth-lanes  c3f6b20 synthesis, 3 lanes n/a      n/a      n/a       n/a      n/a     22,438 with macros
+synth-lanes  10b7c59 synthesis, 2 lanes n/a      n/a      n/a       n/a      n/a     19,574 with macros
 bench-lanes2 10b7c59 RTL bench          n/a      n/a      n/a       n/a      n/a     n/a
 place-trial  42a6291 placement          +2.2     0        -17.9     0        not run 20,573 with macros
 first-pass   136064d final, extracted   -9.0     -9.0     -15.1     0        0       21,002 with macros
