@@ -84,26 +84,31 @@ $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/%.gds: $(FLOW_B
 	@test -f $@ || { echo "$< was written without $@" >&2; exit 1; }
 
 # Hand-off views
-# Each Liberty view is written in an OpenROAD session that loads its own corner alone.
+# Each Liberty view is written in an OpenROAD session that loads its own corner alone. The shift view of
+# a corner reads the parasitics that the functional session of that corner extracted.
 VIEWS := $(FLOW_BUILD)/views
 VIEW_SOURCE := $(FLOW_BUILD)/7_eco.odb
+VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/views_physical.tcl flow/scripts/extract.tcl \
+  flow/scripts/netlist.tcl flow/scripts/liberty_supply.py flow/scripts/lef_supply_access.py \
+  flow/scripts/check_supply_netlist.py constraints/tsurugi_pss.views.sdc constraints/tsurugi_pss.views_shift.sdc
 
 $(VIEWS)/views.sha: $(VIEW_SOURCE) $(FLOW_BUILD)/7_eco.gds FORCE
-	$(call stamp,flow/scripts/views.tcl flow/scripts/extract.tcl flow/scripts/netlist.tcl constraints/tsurugi_pss.views.sdc $(VIEW_SOURCE),)
+	$(call stamp,$(VIEW_SCRIPTS) $(VIEW_SOURCE),)
 
-$(VIEWS)/$(DESIGN)_ss.lib: $(VIEWS)/views.sha
+# view file, mode, corner
+define view_session
+$(1): $(VIEWS)/views.sha $(4)
 	@mkdir -p $(FLOW_BUILD)/logs
-	VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE) openroad -exit -no_init -no_splash -threads $(THREADS) \
-	  -log $(FLOW_BUILD)/logs/views_slow.log flow/scripts/views.tcl
-	@test -f $@ || { echo "flow/scripts/views.tcl wrote no $@" >&2; exit 1; }
+	VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SOURCE=$(VIEW_SOURCE) TMPDIR=/tmp openroad -exit -no_init -no_splash \
+	  -threads $(THREADS) -log $(FLOW_BUILD)/logs/views_$(2)_$(3).log flow/scripts/views.tcl
+	@test -f $$@ || { echo "flow/scripts/views.tcl wrote no $$@" >&2; exit 1; }
+endef
+$(eval $(call view_session,$(VIEWS)/$(DESIGN)_ss.lib,func,slow,))
+$(eval $(call view_session,$(VIEWS)/$(DESIGN)_ff.lib,func,fast,))
+$(eval $(call view_session,$(VIEWS)/$(DESIGN)_shift_ss.lib,shift,slow,$(VIEWS)/$(DESIGN)_ss.lib))
+$(eval $(call view_session,$(VIEWS)/$(DESIGN)_shift_ff.lib,shift,fast,$(VIEWS)/$(DESIGN)_ff.lib))
 
-$(VIEWS)/$(DESIGN)_ff.lib: $(VIEWS)/views.sha
-	@mkdir -p $(FLOW_BUILD)/logs
-	VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE) openroad -exit -no_init -no_splash -threads $(THREADS) \
-	  -log $(FLOW_BUILD)/logs/views_fast.log flow/scripts/views.tcl
-	@test -f $@ || { echo "flow/scripts/views.tcl wrote no $@" >&2; exit 1; }
-
-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.lib $(VIEWS)/$(DESIGN)_shift_ff.lib
 
 # Sign-off of the final layout
 # signoff judges every group in both modes at both corners; then the checks of our own run, each to the
@@ -161,6 +166,7 @@ ci: test ci-place
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_BUILD)/early
 	python3 flow/scripts/check_floorplan.py
 	python3 flow/scripts/check_floorplan.py --self-test
+	python3 tests/cases/views/run_cases.py
 
 clean:
 	rm -rf $(FLOW_BUILD)

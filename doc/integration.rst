@@ -25,9 +25,9 @@ a horizontal layer, and the south pins on M5, a vertical one, so the chip
 level can mirror the block or turn it by 180 degrees but not by 90. The LEF
 states no symmetry.
 
-The abstract LEF obstructs M1 to M9 over the bounding box of the block's
-shapes, which is the whole width and the height from y = 0 to
-165.923 um. No chip-level wire can cross the block on any layer.
+The abstract LEF obstructs M1 to M8 over the whole die, except at the signal
+pins, and M9 everywhere but on the supply straps (see Supply below). No
+chip-level wire can cross the block on any layer.
 
 Pins
 ----
@@ -154,10 +154,12 @@ Supply
 ------
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are its M9
-straps, which run north to south across the core. The chip-level grid
-connects to them from above, and there is no ring and no supply pin on the
-die edge. The straps below are those of the LEF of run third-pass, and the
-grid database of run fourth-pass has every strap at the same place.
+straps, 1.6 um wide on an 8 um pitch, which run north to south over the whole
+height of the die, from y = 0 to 167.940 um. There is no ring. M9 is the
+kit's top routing layer (only the Pad layer lies above it), so the chip-level
+grid joins the block on M9 itself: each chip-level strap runs in line with a
+strap of its net, at the same x and the same width, and meets it at the north
+or the south edge. A strap may be joined at either edge or at both.
 
 .. list-table::
    :header-rows: 1
@@ -166,28 +168,41 @@ grid database of run fourth-pass has every strap at the same place.
      - LEF use
      - Layer
      - Straps
-     - Centres (x, um)
+     - Edges (x, um)
      - Extent (y, um)
    * - ``VDD``
      - power
      - M9
      - 29, each 1.6 um wide
-     - 8.196 + 8k for k = 0 to 28 (8.196 to 232.196)
-     - 2.151 to 165.789
+     - 7.396 + 8k to 8.996 + 8k for k = 0 to 28 (last 231.396 to 232.996)
+     - 0 to 167.940
    * - ``VSS``
      - ground
      - M9
      - 29, each 1.6 um wide
-     - 4.196 + 8k for k = 0 to 28 (4.196 to 228.196)
-     - 2.120 to 165.820
+     - 3.396 + 8k to 4.996 + 8k for k = 0 to 28 (last 227.396 to 228.996)
+     - 0 to 167.940
+
+The archive lists every strap's edges in ``tsurugi_pss_straps.txt``, written
+with the LEF from the same pins. In the LEF each strap is a pin shape of its
+full length, and M9 is obstructed everywhere else. Each opening is wider than
+its strap by the M9 minimum spacing (0.04 um) on each side, so a chip-level
+strap that meets a pin end on at the edge keeps its spacing to the
+obstruction. No chip-level wire can cross the block on M9 between the straps.
+M1 to M8 are obstructed over the whole die, with each signal pin left open
+with the same margin of its layer's minimum spacing.
 
 Inside the block, M1 rails run along every row boundary with an M2 rail over
 each, and via stacks join every strap to each M2 rail and each macro M4 rail
 of its net that it crosses. M5 to M8 carry no strap, as the floorplan
-document explains (section Power grid). The Liberty views list ``VDD`` and
-``VSS`` as plain input pins with no capacitance and no ``pg_pin`` group, and
-the netlist has no supply ports, so the chip level takes the supplies from
-the LEF alone.
+document explains (section Power grid). The Liberty views give ``VDD`` and
+``VSS`` as ``pg_pin`` groups (``primary_power`` and ``primary_ground``) with
+a ``voltage_map`` of 0.63 V in the SS views and 0.77 V in the FF views, and
+every signal pin names them as its related power and ground pins. The
+archive holds two netlists. ``tsurugi_pss.v`` has the signal ports only, and
+``tsurugi_pss_supply.v`` adds ``VDD`` and ``VSS`` ports and connects the
+supply pins of every cell to them, tap cells included. Fill cells hold no
+devices and are left out of both.
 
 Static IR drop was analysed at 0.7 V with the workload's power at TT
 (86.6 mW, of which 44.7 mW in the macros) and ideal
@@ -437,21 +452,29 @@ functional clock with ``scan_en`` low, so it is timed by the functional mode.
      - 0 by case analysis
      - sample stream 420 ps, result stream 380 ps, scan ports 30% of the
        period, all with a minimum of 0
-     - ``tsurugi_pss.func.sdc``
+     - ``tsurugi_pss.func.ss.sdc``, ``.tt.sdc``, ``.ff.sdc``
    * - Scan shift
      - 10 ns
      - 1 by case analysis
      - 30% of the period (3,000 ps) on every port, with a minimum of 0
-     - ``tsurugi_pss.shift.sdc``
+     - ``tsurugi_pss.shift.ss.sdc``, ``.tt.sdc``, ``.ff.sdc``
 
 Both modes share the derates, the ``BUFx4_ASAP7_75t_L`` drivers, the 5 fF
 loads, the 28 ps and 8 ps of uncertainty and the reset bound of 943 ps.
 Sign-off times both modes at SS, TT and FF. The worst setup slack in shift
 mode at SS is +831.6 ps (``rst_n`` to ``u_reset_sync.first_stage_reg/D``). Neither mode
 times a change of ``scan_en``, so the tester must let it settle between shift
-and capture, and the chip level must hold it at 0 in functional mode. The
-views are of the functional mode only, and no view of the shift mode is
-delivered.
+and capture, and the chip level must hold it at 0 in functional mode.
+
+The shift-mode views (``tsurugi_pss_shift_ss.lib`` and
+``tsurugi_pss_shift_ff.lib``, libraries ``tsurugi_pss_shift_ss`` and
+``tsurugi_pss_shift_ff``, cell ``tsurugi_pss``) are written at 10 ns with
+``scan_en`` left free rather than held at 1, because a case analysis would
+remove the very arcs that the chip's test mode needs. They give ``scan_en`` a
+setup and hold check against ``clk`` (through the flops' scan enables and the
+clock gates' test enables), and ``scan_in`` and ``scan_out`` the same arcs as
+the functional views. Use them for the chip's test-mode timing and the
+functional views for its mission mode.
 
 Sign-off's equivalence check compares the netlists with ``scan_en`` at 0, so
 the chains themselves are covered only by the flush check, which traces them
@@ -521,8 +544,8 @@ Rebuilding the views
 
 Every view is rebuilt from the ECO database ``build/tsurugi_pss/7_eco.odb``
 into ``build/tsurugi_pss/views``, and a stage reruns only when the content of
-its inputs changes. The views rerun when the ECO database, the views script,
-the extraction or netlist script or the views' SDC changes.
+its inputs changes. The views rerun when the ECO database, a views script,
+the extraction or netlist script or a views SDC changes.
 
 .. list-table::
    :header-rows: 1
@@ -533,41 +556,67 @@ the extraction or netlist script or the views' SDC changes.
    * - ECO database and its GDS
      - ``7_eco.odb``, ``7_eco.gds``
      - ``make eco``
-   * - Every view below
-     - ``views/``
+   * - Functional Liberty at SS, with the LEF, strap list, both netlists,
+       SDC, GDS and slow SPEF
+     - ``tsurugi_pss_ss.lib``, ``tsurugi_pss.lef``,
+       ``tsurugi_pss_straps.txt``, ``tsurugi_pss.v``,
+       ``tsurugi_pss_supply.v``, ``tsurugi_pss.sdc``, ``tsurugi_pss.gds``,
+       ``tsurugi_pss_slow.spef``
      - ``make views``
-   * - Liberty at SS, with the LEF, netlist, SDC, GDS and slow SPEF
-     - ``tsurugi_pss_ss.lib``, ``tsurugi_pss.lef``, ``tsurugi_pss.v``,
-       ``tsurugi_pss.sdc``, ``tsurugi_pss.gds``, ``tsurugi_pss_slow.spef``
-     - ``make build/tsurugi_pss/views/tsurugi_pss_ss.lib``
-   * - Liberty at FF, with the fast SPEF
+   * - Functional Liberty at FF, with the fast SPEF
      - ``tsurugi_pss_ff.lib``, ``tsurugi_pss_fast.spef``
-     - ``make build/tsurugi_pss/views/tsurugi_pss_ff.lib``
+     - ``make views``
+   * - Shift-mode Liberty at SS and FF
+     - ``tsurugi_pss_shift_ss.lib``, ``tsurugi_pss_shift_ff.lib``
+     - ``make views``
+   * - Mode constraints resolved at SS, TT and FF
+     - ``release/constraints/tsurugi_pss.MODE.CORNER.sdc``
+     - ``make resolved-constraints``
    * - Sign-off of the ECO database and our own checks
      - ``build/signoff/tsurugi_pss``, ``build/tsurugi_pss/reports/own``
      - ``make signoff`` (``SIGNOFF_ARGS=--record`` renews the run figures)
+   * - Check of the views as delivered
+     - ``release/check/views.json``
+     - ``make release-check``
    * - Layout pictures for a run record
      - ``runs/NAME-placement.png``, ``runs/NAME-routing.png``
      - ``make picture PICTURE=runs/NAME``
    * - Release archive and the committed hand-off folder
-     - ``build/tsurugi_pss/release/tsurugi_pss-1.0.tar.gz``, and
-       ``handoff/`` with the LEF, both Liberty files and ``MANIFEST.rst``
-     - ``make release RUN=fourth-pass``
+     - ``build/tsurugi_pss/release/tsurugi_pss-1.1.tar.gz``, and
+       ``handoff/`` with the LEF, the four Liberty files and
+       ``MANIFEST.rst``
+     - ``make release RUN=NAME``
 
-``make release`` first brings both Liberty views up to date. It needs the
-record of the run it names, and it writes the commit, the archive's SHA-256
-and the size and SHA-256 of every file into the manifest, along with any
-path in which the working tree differed from that commit. The LEF and
-Liberty files begin with a line that marks them as generated by
-``make views``, and the release stops on a view without it.
+``make release`` first checks the views that it packs, the way the chip
+level will read them, and stops if any check fails. Each Liberty file is
+read back by OpenSTA, which must give no warning, and every pin must have a
+direction. The LEF and the supply netlist are read and linked by OpenROAD
+with the kit's technology, cell and macro LEFs, and the netlist's ports must
+be the LEF's pins. Each mode's resolved constraints are then loaded in a
+fresh OpenSTA session with the archive's netlist and SPEF and the kit's
+Liberty, and must leave no endpoint unconstrained and give the same worst
+setup and hold as sign-off of the same layout at SS, TT and FF, within 1 ps.
+That comparison reads sign-off's ``report.json`` (``SIGNOFF_REPORT``), whose
+layout hash must be that of the archive's GDS. ``make release-check-bad``
+runs the same check on bad inputs kept in ``tests/cases/release`` and fails
+unless each is refused.
 
-The archive holds the GDS, the LEF, both Liberty files, the netlist, one
-SPEF (the two hold the same wires, because the kit has one set of extraction
-rules), the SDC of both modes with their common file, the SDC that the views
-were written with, and the run records. The mode constraints read the mean
-clock arrival through the sign-off tool's own ``sdc.tcl``, so they load only
-where the ``signoff`` command is installed. The ``tsurugi_pss.sdc`` that
-``make views`` also writes is the functional SDC as the ECO stage wrote it,
-with each port delay referred to the clock pin of one register near the mean
-arrival. All of these are the block's own constraints and none is meant for
-the chip level.
+The check reads the kit's sequential cells from run-time copies in
+``release/liberty`` whose clock gates carry no ``when`` condition on their
+clock arcs. In shift mode ``scan_en`` holds every gate's test enable at 1,
+and under the kit's condition OpenSTA then stops the clock at the gates, so
+that the registers behind them go unclocked and the mean clock arrival that
+the port budgets count from moves. A chip-level timing run of the block's
+netlist in shift mode needs the same treatment of those cells.
+
+The archive holds the GDS, the LEF, its strap list, the four Liberty files,
+both netlists, one SPEF (the two hold the same wires, because the kit has one
+set of extraction rules), the mode constraints resolved at each corner, the
+SDC files that the views were written with, and the run records. The
+resolved constraints are plain SDC, written by OpenSTA from the block's own
+mode constraints on the final layout, and source nothing. Each port delay in
+them is referred to the clock pin of the register nearest the mean clock
+arrival at that corner, which is why each corner has its own file. The
+``tsurugi_pss.sdc`` that ``make views`` also writes is the functional SDC as
+the ECO stage wrote it. These are the block's own constraints, for timing
+the block's netlist with its SPEF, and none is meant as the chip's.

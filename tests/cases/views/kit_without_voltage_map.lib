@@ -1,0 +1,5 @@
+library (kit_ss) {
+  nom_voltage : 0.63;
+  cell (INV) {
+  }
+}
