@@ -2,10 +2,10 @@ TSURUGI-PSS integration notes
 =============================
 
 TSURUGI-PSS is one flat ASAP7 hard macro with one clock, one supply and 153
-signal pins. Release 1.0 of the block is the layout of run fourth-pass, built
-from commit 988369c. Its views are the abstract LEF, Liberty
+signal pins. Release 1.1 of the block is the layout of run fifth-pass, built
+by the flow of commit 6f41424 with the views of commit c5fa45a. Its views are the abstract LEF, Liberty
 timing models at SS and FF, the Verilog netlist, SPEF, the GDS and the
-constraints of both modes. Figures on this page come from run fourth-pass
+constraints of both modes. Figures on this page come from run fifth-pass
 unless they name another run, and those that rest on the SRAM macros'
 typical-only views are marked as estimates.
 
@@ -38,8 +38,8 @@ placer then picks each pin's point inside its stretch. The west and east
 pins share the band from y = 4.160 to 79.696 um below the macro row. The
 south edge is cut into nine equal slots of 25.644 um from x = 2.160 um, with
 reset and scan enable in slot 0 and chain ``k`` in slot ``k + 1``. The
-points below are those of the LEF of run third-pass, and the floorplan
-database of run fourth-pass puts every pin at the same point. Each pin is a
+points below are those of the LEF of run third-pass, and the LEF of run
+fifth-pass puts every pin at the same point. Each pin is a
 shape 0.084 um deep into the block and 0.024 um wide, centred on the
 coordinate given.
 
@@ -214,7 +214,7 @@ the drop is an estimate. The chip-level grid's own drop adds to it.
    :header-rows: 1
 
    * - Rail
-     - Drop, run fourth-pass (estimate)
+     - Drop, run fifth-pass (estimate)
      - Worst point
      - Limit
    * - ``VDD``
@@ -234,8 +234,8 @@ in scan shift, on the same pin. The block's tree starts at five root clock
 gates beside the pin (front end, lane 0, lane 1, accumulator and peak unit)
 and an ungated branch for the input register, the skid buffer, the header
 decode, the wake-up control and the reset synchronizer. The pin loads the
-chip-level tree with 20.9 fF in the SS view and
-21.3 fF in the FF view. The block was signed off with a
+chip-level tree with 21.0 fF in the SS view and
+21.5 fF in the FF view. The block was signed off with a
 ``BUFx4_ASAP7_75t_L`` driving every input, ``clk`` included, and with 28 ps of
 setup and 8 ps of hold uncertainty. The views carry no uncertainty, so the
 chip level adds its own.
@@ -244,7 +244,7 @@ Once a report has left and no packet follows, every root gate closes and
 only the ungated branch stays clocked. A header wakes the block in one cycle,
 so the host needs no wake-up protocol.
 
-Insertion delay from the ``clk`` pin, run fourth-pass (ps):
+Insertion delay from the ``clk`` pin, run fifth-pass (ps):
 
 .. list-table::
    :header-rows: 1
@@ -269,15 +269,15 @@ Insertion delay from the ``clk`` pin, run fourth-pass (ps):
      - 91.9
    * - SS view (``min_clock_tree_path``, ``max_clock_tree_path``)
      - SS
-     - 211.9
+     - 212.3
      -
-     - 415.9
+     - 416.3
      -
    * - FF view (``min_clock_tree_path``, ``max_clock_tree_path``)
      - FF
-     - 133.7
+     - 134.1
      -
-     - 283.8
+     - 284.1
      -
 
 The clock report takes each of the 8,652 register clock pins (flops
@@ -308,7 +308,7 @@ is read at 5.76 fF, the table point nearest the 5 fF load that the block was
 timed with. A row that covers a bus gives its worst bit, and each figure is
 the worse of rise and fall (for clock-to-output, the range over both).
 
-.. list-table:: Port budgets and view figures, run fourth-pass (ps)
+.. list-table:: Port budgets and view figures, run fifth-pass (ps)
    :header-rows: 1
 
    * - Ports
@@ -317,51 +317,51 @@ the worse of rise and fall (for clock-to-output, the range over both).
      - FF view, 0.77 V, 0 C
    * - ``s_axis_tdata[63:0]``
      - input delay 420 max, 0 min
-     - setup -125.9, hold +217.7
-     - setup -98.3, hold +147.0
+     - setup -125.5, hold +217.7
+     - setup -98.4, hold +146.9
    * - ``s_axis_tvalid``
      - input delay 420 max, 0 min
-     - setup -127.5, hold +162.7
-     - setup -98.9, hold +120.4
+     - setup -129.1, hold +164.6
+     - setup -100.0, hold +121.6
    * - ``s_axis_tlast``
      - input delay 420 max, 0 min
-     - setup -146.7, hold +185.0
-     - setup -110.5, hold +131.5
+     - setup -145.0, hold +183.0
+     - setup -109.5, hold +130.5
    * - ``s_axis_tready``
      - output delay 420 max, 0 min
-     - 597.6 to 613.3
-     - 346.5 to 355.3
+     - 598.5 to 614.6
+     - 347.8 to 356.9
    * - ``m_axis_tready``
      - input delay 380 max, 0 min
-     - setup +55.4, hold +200.4
-     - setup +0.7, hold +143.4
+     - setup +51.7, hold +200.9
+     - setup -0.9, hold +143.5
    * - ``m_axis_tdata[63:0]``
      - output delay 380 max, 0 min
-     - 438.8 to 463.5
-     - 265.3 to 277.1
+     - 439.3 to 463.8
+     - 265.7 to 277.3
    * - ``m_axis_tvalid``
      - output delay 380 max, 0 min
-     - 607.2 to 616.4
-     - 353.5 to 353.7
+     - 605.9 to 615.2
+     - 353.0 to 353.2
    * - ``m_axis_tlast``
      - output delay 380 max, 0 min
-     - 454.6 to 457.5
-     - 273.9 to 274.6
+     - 455.4 to 458.5
+     - 274.5 to 275.1
    * - ``scan_in[7:0]``
      - input delay 282.9 max (30% of the period), 0 min
-     - setup -129.3, hold +252.0
-     - setup -107.7, hold +161.4
+     - setup -129.8, hold +253.8
+     - setup -108.5, hold +162.3
    * - ``scan_out[7:0]``
      - output delay 282.9 max (30% of the period), 0 min
-     - 454.9 to 527.0
-     - 261.6 to 300.3
+     - 470.2 to 532.5
+     - 268.9 to 304.0
    * - ``rst_n``
      - maximum delay of 943 from the pin, no hold check
-     - setup -185.7
-     - setup -106.1
+     - setup -187.6
+     - setup -107.7
    * - ``scan_en``
      - held at 0
-     - no arc
+     - no arc (see Test for the shift-mode views)
      - no arc
 
 Three ports are not wired straight to or from a register. ``m_axis_tready``
@@ -417,7 +417,7 @@ passes from one clock branch to another it goes through a lockup latch that
 is open while the launching branch's clock is low. The two reset
 synchronizer stages always shift one after the other.
 
-.. list-table:: Scan chains, run fourth-pass
+.. list-table:: Scan chains, run fifth-pass
    :header-rows: 1
 
    * - Item
@@ -436,7 +436,7 @@ synchronizer stages always shift one after the other.
 ``scan_en`` selects the scan input of every flop and forces every root clock
 gate open through its test enable. Its net has a buffer tree over about
 8,600 loads, and the pin loads the chip level with 24.0 fF
-in the SS view and 27.1 fF in the FF view. Capture uses the
+in the SS view and 27.1 fF in the FF view (run fifth-pass). Capture uses the
 functional clock with ``scan_en`` low, so it is timed by the functional mode.
 
 .. list-table:: Test constraints by mode
@@ -498,7 +498,7 @@ their LEF pins, as a chip-level DRC or LVS of this GDS will too.
 Known weaknesses
 ----------------
 
-These come from the run records, with the figures of run fourth-pass.
+These come from the run records, with the figures of run fifth-pass.
 
 .. list-table::
    :header-rows: 1
@@ -506,29 +506,32 @@ These come from the run records, with the figures of run fourth-pass.
    * - Weakness
      - Figure
      - What it means at the chip level
-   * - Port registers about the mean clock arrival at SS
-     - within 41.0 ps, against the clocks check's bound of
-       47.2 ps (5% of the period)
-     - The ports' Liberty figures carry the spread. The worst register,
-       ``u_stream_in.ready_reg`` (41 ps early), is one that the flow's search
-       for port registers misses, because it takes only the worst path into
-       each output; the others lie within 14.6 ps.
    * - Thin hold margin
-     - +1.6 ps (FF, ``u_stream_in.skid_data[0]_reg[42]/QN`` to ``ring_write_pairs_reg[42]/D``)
-     - The worst hold path is inside the block, between the input skid
-       buffer and the ring write register; the input ports' minimum input
-       delay of 0 and the views' hold values are binding at the chip level.
+     - +0.2 ps (FF, ``u_stream_in.skid_data[0]_reg[48]/QN`` to
+       ``u_stream_in.u_parser.state_reg[1]/D``), +1.6 ps in release 1.0
+     - The worst hold path is inside the block, from the input skid buffer
+       into the header parser. The ECO repairs hold to no margin, so a
+       metal change at the chip level that slows the block's clock tree
+       unevenly can break it. The input ports' minimum input delay of 0 and
+       the views' hold values are binding at the chip level.
    * - Setup margin at SS
-     - +20.5 ps (``u_accumulator.gen_slice[1].u_slice.sum_select_reg[4]/QN`` to ``u_accumulator.gen_slice[1].u_slice.memory_write_data_reg[187]/D``)
+     - +16.7 ps (``u_accumulator.gen_slice[1].u_slice.sum_select_reg[4]/QN`` to ``u_accumulator.gen_slice[1].u_slice.memory_write_data_reg[187]/D``)
      - None at the ports. In the first three full passes the accumulator
        slices' offset-to-write-data path set the worst setup at SS, and
        commit ``f52b0dc`` registers the offset's field select a stage
        earlier to shorten it.
+   * - Shift-mode timing of the netlist with the kit's Liberty
+     - 220 of 8,652 registers clocked with ``scan_en`` at 1 (release 1.0
+       layout, SS)
+     - The kit's clock gate arcs carry a ``when`` condition under which
+       OpenSTA stops the clock once ``scan_en`` holds the test enable at 1.
+       The release check and sign-off read the sequential cells without that
+       condition, and a flat shift-mode run at the chip level must too.
    * - SRAM macros with typical-only views and no layout
      - timing through the macros, power and IR drop are estimates
      - See SRAM macros above.
    * - DRC deck run on part of the die
-     - 82 of 408 windows, and 35,892 markers of
+     - 82 of 408 windows, and 35,907 markers of
        15 rules that stock blocks break too, not judged
      - No DRC of the whole die was run.
    * - No antenna check

@@ -21,4 +21,5 @@ first-pass   136064d final, extracted   -9.0     -9.0     -15.1     0        0  
 second-pass  4169027 ECO, sign-off      +5.3     0        +4.9      0        0       21,032 with macros
 third-pass   95d7177 ECO, sign-off      +3.1     0        +5.1      0        0       21,031 with macros
 fourth-pass  988369c ECO, sign-off      +20.5    0        +1.6      0        0       20,761 with macros
+fifth-pass   6f41424 ECO, sign-off      +16.7    0        +0.2      0        0       20,762 with macros
 ============ ======= ================== ======== ======== ========= ======== ======= ==================

@@ -4,16 +4,16 @@ tsurugi_pss,bench_idle_end_ns,107576
 tsurugi_pss,bench_idle_start_ns,87577
 tsurugi_pss,bench_load_end_ns,60189
 tsurugi_pss,bench_load_start_ns,7071
-tsurugi_pss,cell_area_um2,8309.33
+tsurugi_pss,cell_area_um2,8310.35
 tsurugi_pss,core_area_um2,37762.8
 tsurugi_pss,die_area_um2,39485.4
 tsurugi_pss,excepted_endpoints,4
 tsurugi_pss,exceptions,4
-tsurugi_pss,hold_slack_ns,0.001574
+tsurugi_pss,hold_slack_ns,0.000185
 tsurugi_pss,max_delays_ns,0.943
 tsurugi_pss,period_ns,0.943
-tsurugi_pss,power_mw,86.5616
-tsurugi_pss,setup_slack_ns,0.020518
+tsurugi_pss,power_mw,86.5642
+tsurugi_pss,setup_slack_ns,0.016733
 tsurugi_pss,synth_cells,54084
 tsurugi_pss,timed_endpoints,37240
 tsurugi_pss,wire_length_um,353350
