@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below was shown with a failing case, and the plan and
 the specification carry each fix. The second table holds the findings of a
-later review of the plan, taken up after RTL work had started, and the third
-those of a review of the third full pass.
+later review of the plan, taken up after RTL work had started, the third
+those of a review of the third full pass, and the fourth those of a reading
+of the release 1.0 hand-off package as the chip level would read it.
 
 First review
 ------------
@@ -263,3 +264,91 @@ fourth-pass.
        routing picture of M2 to M7.
      - Run fourth-pass (``fourth-pass-placement.png``,
        ``fourth-pass-routing.png``)
+
+Hand-off review
+---------------
+
+Release 1.0 was rebuilt from a clean checkout of its release commit and gave
+the same figures, and its hand-off package was then read as chip integration
+would read it. Each finding below was fixed in release 1.1 and shown in run
+fifth-pass, whose layout is release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - HR-1
+     - Both Liberty views give ``VDD`` and ``VSS`` as plain signal inputs of
+       zero capacitance, with no ``voltage_map``, ``pg_pin`` or related
+       supply pins, so a chip-level tool reads two unconnected data inputs
+       and a power-aware check finds no supply for the block.
+     - Serious
+     - Each view carries a ``voltage_map`` at its corner's voltage (taken
+       from the kit's Liberty), ``pg_pin`` groups for both nets and
+       ``related_power_pin`` and ``related_ground_pin`` on every signal pin
+       and bus.
+     - Run fifth-pass and the release check (each of the four views read back by OpenSTA with no warning, 153 pins and 4 buses with related supply pins)
+   * - HR-2
+     - The views' ``area`` is the cell area (20,552.5 um2), while the block
+       takes 39,485.4 um2, so chip synthesis and floorplanning count about
+       half the block.
+     - Minor
+     - The views give the die's area, read from the database.
+     - Run fifth-pass (area 39,485.381 um2 in every view, against 20,552.5)
+   * - HR-3
+     - The archive's mode SDC files source the common file, which sources
+       the sign-off installation's ``sdc.tcl`` and calls its procedure, so
+       an integrator's tool stops at the first ``source``.
+     - Serious
+     - ``make release`` writes each mode's constraints resolved to plain SDC
+       at SS, TT and FF, and the archive carries those in place of the
+       repository's files. The release check loads each in a fresh session
+       with the archive's netlist and SPEF.
+     - Run fifth-pass (six resolved files, no unconstrained endpoint, worst setup and hold equal to sign-off's at SS, TT and FF to 0.001 ps) and ``make release-check-bad``
+   * - HR-4
+     - The netlist has no ``VDD`` or ``VSS`` port, so chip-level LVS and
+       power-aware simulation have no supply to join.
+     - Serious
+     - A second netlist, ``tsurugi_pss_supply.v``, has both supply ports and
+       every cell's supply pins on them, tap cells included.
+     - Run fifth-pass (60,114 instances, each with both supply pins on the ports, linked by OpenROAD with the LEF)
+   * - HR-5
+     - No timing view of the shift mode, so the chip's test-mode timing at
+       100 MHz has no arc for ``scan_en`` (the functional views hold it at 0
+       by case analysis). ``scan_in`` and ``scan_out`` have their arcs in the
+       functional views already.
+     - Minor
+     - Shift-mode views at SS and FF, written at 10 ns with ``scan_en`` left
+       free so that its arcs remain.
+     - Run fifth-pass (``scan_en`` setup 2,109 ps and hold 329 ps at SS, in both shift views)
+   * - HR-6
+     - The M9 straps, which are the supply pins, stop 2.12 um inside the
+       north and south edges, and the LEF obstructs M9 over the whole block.
+       A chip-level M9 strap brought to the south edge meets the obstruction
+       before it reaches a pin, and M9 is the kit's top routing layer.
+     - Serious
+     - The straps run the full height of the die, and the LEF opens M9 on
+       the straps alone, each widened by the M9 spacing, so chip straps join
+       them in line at either edge. The integration notes give the layer
+       and the positions.
+     - Run fifth-pass (29 straps a net from y = 0 to 167.940 um, 59 M9 obstructions between them; IR drop unchanged at 1.47% and 1.30%, estimates)
+   * - HR-7
+     - The flow's search for port registers takes only the worst path into
+       each output, so ``u_stream_in.ready_reg``, which drives
+       ``s_axis_tready``, was never balanced: 41.0 ps early in sign-off's
+       clocks check (bound 47.2 ps), and left out of the clock report.
+     - Serious
+     - The search takes every startpoint of every output, in the tree stage,
+       the ECO and the clock report.
+     - Run fifth-pass (162 port registers within 14.4 ps of the mean at SS in sign-off and in the clock report, against 41.0 ps)
+   * - HR-8
+     - The run table gives the synthesis rows' area in cells, under a column
+       in um2.
+     - Minor
+     - The rows give the cells' and macros' area in um2.
+     - ``runs/runs.rst``

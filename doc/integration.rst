@@ -3,7 +3,9 @@ TSURUGI-PSS integration notes
 
 TSURUGI-PSS is one flat ASAP7 hard macro with one clock, one supply and 153
 signal pins. Release 1.1 of the block is the layout of run fifth-pass, built
-by the flow of commit 6f41424 with the views of commit c5fa45a. Its views are the abstract LEF, Liberty
+by the flow of commit 6f41424 with the views of commit c5fa45a and released
+at commit 10ab126, where release run release-1.1 rebuilt it and signed it
+off. Its views are the abstract LEF, Liberty
 timing models at SS and FF, the Verilog netlist, SPEF, the GDS and the
 constraints of both modes. Figures on this page come from run fifth-pass
 unless they name another run, and those that rest on the SRAM macros'

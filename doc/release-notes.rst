@@ -1,6 +1,121 @@
 TSURUGI-PSS release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 makes the hand-off package one that chip integration can load as
+delivered, and balances the port register that the flow's search had
+missed. The design is that of release 1.0: the RTL (commit ``f52b0dc``), the
+outline, the pins and the macro placement are unchanged. The layout is run
+fifth-pass, built from commit ``6f41424`` (stage scripts) and ``c5fa45a`` (views and release), released at commit ``10ab126``, and the release run release-1.1 rebuilt it
+from a clean checkout of that commit. There, ``make
+signoff`` gave SIGNOFF PASS with every own check passing, ``signoff run
+--release`` gave SIGNOFF PASS with nothing open (31 passed, among them lock,
+rebuilt, the six planted faults and the record; frozen, antenna and levels
+not applicable), and ``make release`` checked the views and packed
+``tsurugi_pss-1.1.tar.gz``. Every view and every sign-off figure of the
+release run equals run fifth-pass's.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Before (release 1.0)
+     - After (release 1.1)
+   * - Liberty supplies (HR-1)
+     - ``VDD`` and ``VSS`` plain inputs of zero capacitance, no
+       ``voltage_map``, no related supply pins
+     - ``pg_pin`` groups, ``voltage_map`` 0.63 V (SS) and 0.77 V (FF),
+       related power and ground pins on all 153 signal pins and 4 buses
+   * - Liberty area (HR-2)
+     - 20,552.5 um2 (cells)
+     - 39,485.4 um2 (die)
+   * - Constraints in the archive (HR-3)
+     - mode SDC files that source the sign-off installation
+     - each mode resolved to plain SDC at SS, TT and FF, loaded by the
+       release check with the archive's netlist and SPEF and matching
+       sign-off's worst setup and hold within 1 ps
+   * - Netlist supplies (HR-4)
+     - no ``VDD`` or ``VSS`` port
+     - ``tsurugi_pss_supply.v`` beside the plain netlist, 60,114
+       instances with both supply pins on the ports
+   * - Shift-mode views (HR-5)
+     - none, so no arc for ``scan_en``
+     - ``tsurugi_pss_shift_ss.lib`` and ``tsurugi_pss_shift_ff.lib``, with
+       setup and hold on ``scan_en``
+   * - Supply access (HR-6)
+     - M9 straps 2.12 um short of the north and south edges, M9 obstructed
+       over the whole block
+     - straps and their pins from y = 0 to 167.940 um, M9 open on the
+       straps alone
+   * - Port registers about the mean at SS (HR-7)
+     - 41.0 ps in sign-off's clocks check (``u_stream_in.ready_reg``), 14.6
+       ps over 161 registers in the clock report
+     - 14.4 ps in sign-off's clocks check and in the clock report, both over the same 162 registers
+   * - Run table (HR-8)
+     - synthesis rows' area in cells
+     - in um2, cells and macros
+
+Figures that changed
+~~~~~~~~~~~~~~~~~~~~
+
+Every other figure of release 1.0 (placement, routing, IR drop, size,
+throughput, outline, slots, SLVT share, scan, coverage, mutants) is the same
+in run fifth-pass, within the last digit given, and the mean clock latency
+at SS moved from 349.0 to 349.7 ps. Those below moved with the new port
+register search and the ECO that follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS
+     - 0 ps
+     - +20.5 ps
+     - +16.7 ps (same path)
+   * - Hold, worst of SS, TT and FF in both modes
+     - 0 ps
+     - +1.6 ps (FF)
+     - +0.2 ps (FF, ``u_stream_in.skid_data[0]_reg[48]`` to
+       ``u_stream_in.u_parser.state_reg[1]``)
+   * - Port registers about the mean at SS
+     - 47.2 ps in sign-off, 30 ps as the block's own target
+     - 41.0 ps
+     - 14.4 ps
+   * - Hold buffers in the ECO
+     - none set
+     - 92
+     - 103
+   * - Idle standard-cell power
+     - 15% of full load
+     - 1.94%
+     - 1.95%, estimate
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The worst hold slack is +0.2 ps, at FF inside the block, because the ECO
+  repairs hold to no margin. It was +1.6 ps in release 1.0.
+* A flat shift-mode timing run of the block's netlist with the kit's
+  sequential Liberty clocks only 220 of the 8,652 registers, because the
+  kit's clock gate arcs carry a ``when`` condition under which OpenSTA stops
+  the clock with ``scan_en`` at 1. The release check, like sign-off, reads
+  the cells without that condition.
+* ``write_sdc`` does not write the SRAM derate lines in the same order every
+  time, so two builds of the resolved constraints can differ in line order,
+  and the archive's hash with them, while their content is the same.
+* The Pad layer above M9 is not obstructed in the LEF.
+* The weaknesses of release 1.0 that are not named above still stand
+  (two lanes, typical-only SRAM views, DRC on part of the die, no antenna
+  check, no ATPG).
+
 Release 1.0
 -----------
 
@@ -23,7 +138,7 @@ integration notes give the pins, supply, clock, port timing, reset and test
 of this release.
 
 Changes since run third-pass
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +166,7 @@ Changes since run third-pass
      - The block is built with two lanes, which the requirements allow.
 
 Figures of the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The targets are those of the requirements. Results come from ``signoff run``
 of the ECO database of run fourth-pass and from our own checks in
@@ -139,7 +254,7 @@ Power over the workload's load window is 86.6 mW at TT, of which
 44.7 mW in the macros, an estimate that no target bounds.
 
 Views
------
+~~~~~
 
 ``make release RUN=fourth-pass`` packs the release into
 ``build/tsurugi_pss/release/tsurugi_pss-1.0.tar.gz``, which unpacks into
@@ -174,7 +289,7 @@ the archive's SHA-256 and the size and SHA-256 of every file in it.
        figures
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The block is built with two lanes and takes 5,633 cycles per
   block of 128 sample pairs. That meets the two-lane bound of 6,144 but not
@@ -195,7 +310,7 @@ Known weaknesses
   blocks break too were not judged.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * No antenna check, because the kit has no antenna rules.
 * No device-level LVS, because the kit has no LVS deck. Sign-off traced the

@@ -256,6 +256,38 @@ Run table (HR-8). The synthesis rows gave the standard-cell area under a
 column in um2 with the word cells. They now give the cells' and macros' area
 in um2, as the other rows do.
 
+Release run
+-----------
+
+Run release-1.1 rebuilt this layout for release 1.1 from a clean checkout of
+the release commit ``10ab126`` into an empty build folder, at eight threads,
+with nothing committed while it ran: ``make signoff
+SIGNOFF_ARGS="--record -j 8"``, then ``signoff run --release -j 8``, then
+``make release RUN=fifth-pass``. It started at 06:56 and the ECO database was
+written 67 minutes later. The netlist, the LEF, the four Liberty views, the
+supply netlist and the strap list came out byte for byte equal to this run's,
+and all 96 figures of sign-off's report were equal, so ``runs/signoff.csv``
+was rewritten unchanged.
+
+``make signoff`` gave SIGNOFF PASS (29 passed; lock, frozen, antenna,
+levels and record not applicable, the lock because the checkout had no lock
+folder beside it) and every own check passed with this run's figures (port
+registers 14.4 ps at SS in the clock report, idle power 1.95%, SLVT 7.76%,
+slots 0.594 um, 8 chains flushed), in 105 minutes. The lock folder was then
+linked beside the checkout, and ``signoff run --release`` gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 1217 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tsurugi_pss: 31 passed; not applicable: frozen, antenna, levels
+
+with nothing open. At a release the main testbench alone counts, and the
+mutants passed with 26 of 30 and 18 of 20 (survivors 2, 6, 9, 21, 91, 92),
+as in release 1.0. ``make release RUN=fifth-pass`` then passed the view
+check with every slack equal to sign-off's and wrote the archive and
+``handoff/MANIFEST.rst``.
+
 What was not run
 ----------------
 

@@ -8,7 +8,8 @@ with setup and hold from sign-off's timing of the final database; later rows
 are sign-off's timing of the ECO database. The area is that of the standard
 cells and macros, in um2 (for the synthesis rows, the cells' area in the
 synthesised netlist, 9,917 and 7,328 um2, plus the macros'). The record of
-each run is the file of its name in this folder.
+each run is the file of its name in this folder, and that of release-1.1,
+the release run of run fifth-pass, is in the fifth-pass record.
 
 ============ ======= ================== ======== ======== ========= ======== ======= ==================
 run          commit  stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC     area (um2)
@@ -22,4 +23,5 @@ second-pass  4169027 ECO, sign-off      +5.3     0        +4.9      0        0  
 third-pass   95d7177 ECO, sign-off      +3.1     0        +5.1      0        0       21,031 with macros
 fourth-pass  988369c ECO, sign-off      +20.5    0        +1.6      0        0       20,761 with macros
 fifth-pass   6f41424 ECO, sign-off      +16.7    0        +0.2      0        0       20,762 with macros
+release-1.1  10ab126 release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
 ============ ======= ================== ======== ======== ========= ======== ======= ==================

@@ -9,24 +9,32 @@ second AXI4-Stream port. It is one flat ASAP7 hard macro clocked at 943 ps
 (1.06 GHz) at SS, 0.63 V, 100 C, built with two correlation lanes and nine
 SRAM macros.
 
-![Placement of run fourth-pass](runs/fourth-pass-placement.png)
+![Placement of run fifth-pass](runs/fifth-pass-placement.png)
 
-The block is **signed off** at its targets: the fourth full pass (run
-fourth-pass, flow of commit `988369c`), from RTL to the ECO database and
-GDS, gives `SIGNOFF PASS` from `signoff run --record` in the `func` and
-`shift` modes at SS, TT and FF (30 checks pass, frozen, antenna, levels and record not applicable), and every own check of
-`make signoff` passes (scan flush, four-state reset, idle power and the
-sustained run, SLVT share, clock report bounds, final floorplan and slots).
-`signoff/pending` holds no row. **Release 1.0** is this layout: `signoff run --release` of the same
-database (started at commit `b6c1e76`, with the record and documents of
-`cb21b0a` in place by the time it compared the record) gave `SIGNOFF PASS`,
-31 checks passed with nothing open, including the six planted faults of the
-own checks and the record check. The hand-off views are in `handoff/` and
-`make release RUN=fourth-pass` builds the archive. One figure misses its own target: sign-off's clocks check puts the port
-registers within 41.0 ps of the mean at SS (bound 47.2 ps), because the
-flow's search for port registers takes only the worst path into each output
-and so never balanced `u_stream_in.ready_reg`, which the project's clock
-report (14.6 ps over the 161 registers it finds) also leaves out.
+The block is **signed off** at its targets. **Release 1.1** is the layout of
+run fifth-pass, built by the flow of commit `6f41424` (views and release of
+`c5fa45a`) from RTL to the ECO database and GDS, and released at commit
+`10ab126`. The release run (release-1.1) rebuilt it from a clean checkout
+of that commit with an empty build folder: `make signoff
+SIGNOFF_ARGS=--record` gave `SIGNOFF PASS`, every own check of `make
+signoff` passed (scan flush, four-state reset, idle power and the sustained
+run, SLVT share, clock report bounds, final floorplan and slots), `signoff
+run --release` gave `SIGNOFF PASS` with nothing open (31
+checks, among them lock, rebuilt, the six planted faults and the record), and `make release` checked and
+packed the hand-off views. `signoff/pending` holds no row. The hand-off views
+are in `handoff/`, with `handoff/MANIFEST.rst` naming the archive, and the
+integration notes (`doc/integration.rst`) say how the chip level joins the
+block.
+
+Release 1.1 fixes what a reading of the release 1.0 package as chip
+integration found (design review, hand-off review): the Liberty views now
+carry supply pins and the die's area, the archive carries each mode's
+constraints resolved to plain SDC and a netlist with supply ports, shift-mode
+views give `scan_en` its arcs, the M9 supply straps reach the north and south
+edges where the chip's M9 straps join them, and the flow's search for port
+registers takes every startpoint of every output, which brought
+`u_stream_in.ready_reg` from 41.0 ps early to within the others' spread.
+`doc/release-notes.rst` lists the changes with their figures before and after.
 
 **RTL.** The RTL was frozen at commit `10b7c59` and now stands at commit
 `f52b0dc`, whose one change registers the accumulator slice's offset field
@@ -38,31 +46,33 @@ outline stays the one fixed at freeze.
 
 ## Targets and results
 
-Figures of run fourth-pass come from `signoff run` of the ECO database
+Figures of run fifth-pass come from `signoff run` of the ECO database
 (`runs/signoff.csv`) and from the own checks in `make signoff`, unless the
-row says otherwise. The flow of that run is commit `988369c`.
+row says otherwise. The stage scripts of that run are those of commit
+`6f41424`, and its views and release scripts those of commit `c5fa45a`.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
-| clock, setup at SS with OCV and uncertainty | 943 ps | WNS +20.5 ps, extracted; worst path `u_accumulator.gen_slice[1].u_slice.sum_select_reg[4]` to `memory_write_data_reg[187]` | fourth-pass, 988369c |
-| hold at SS, TT and FF, both modes | 0 ps | +1.6 ps worst (FF, `u_stream_in.skid_data[0]_reg[42]` to `ring_write_pairs_reg[42]`) | fourth-pass, 988369c |
-| port registers about the mean arrival | 5% of the period (47.2 ps); 30 ps in the own clock report | 41.0 in sign-off's clocks check (162 registers, `u_stream_in.ready_reg` early); 14.6 in the own clock report, which misses that register ps | fourth-pass, 988369c |
-| placement, WNS within 5% | -47 ps | +46.1 ps, ideal clock | fourth-pass, 988369c |
-| hold buffers | none set | 1,148 at the tree stage, none at global route, 92 in the ECO (3,034 in run third-pass) | fourth-pass, 988369c |
-| clock latency and spread | registers on port paths near the mean | mean 349.0 ps at SS, spread 111.2 ps | fourth-pass, 988369c |
-| routing | no overflow, no router or deck marker | none; DRC deck clean in 82 of 408 windows | fourth-pass, 988369c |
-| static IR drop | 3% per rail | 1.47% on VDD, 1.30% on VSS; estimate, typical-only macro views | fourth-pass, 988369c |
-| size | about 50,000 cells | 54,084 cells at two lanes | fourth-pass, f52b0dc |
-| throughput at two lanes | 6,144 cycles per block | 5,633 cycles, 6.28 times the 3.84 Msps line rate, in the sustained run on the final netlist | fourth-pass, 988369c |
-| results against the model | bit-exact | ten of ten bench runs pass, on RTL and the routed netlist | fourth-pass, 988369c |
-| outline | 1.4:1, 54%, fixed at RTL freeze | 235.116 x 167.940 um (39,485 um2), 54.0% at the floorplan, 55.3% after routing | fourth-pass, 988369c |
-| scripted registers from their slots | 1 um | 0.594 um | fourth-pass, 988369c |
-| SLVT share | 32% of cells | 7.76% | fourth-pass, 988369c |
-| idle standard-cell power | 15% of full load | 1.94%, TT with extracted wires; estimate | fourth-pass, 988369c |
-| scan | eight chains, flushed | 8 chains of 1,079 and 1,080 flops, each flushed | fourth-pass, 988369c |
-| signal and power layers | M1 to M7, M8 and M9 | signals on M2 to M7, straps on M9, rails on M1 and M2 | fourth-pass, 988369c |
-| coverage | 90% lines and branches | 99.7% lines, 99.0% branches, in CI | fourth-pass, 988369c |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 by the main testbench; 28 of 30, 19 of 20 with the activity testbench | fourth-pass, 988369c |
+| clock, setup at SS with OCV and uncertainty | 943 ps | WNS +16.7 ps, extracted; worst path `u_accumulator.gen_slice[1].u_slice.sum_select_reg[4]` to `memory_write_data_reg[187]` | fifth-pass, 6f41424 |
+| hold at SS, TT and FF, both modes | 0 ps | +0.2 ps worst (FF, `u_stream_in.skid_data[0]_reg[48]` to `u_stream_in.u_parser.state_reg[1]`) | fifth-pass, 6f41424 |
+| port registers about the mean arrival | 5% of the period (47.2 ps); 30 ps at SS in the own clock report and in sign-off | 14.4 ps at SS in sign-off's clocks check (162 registers), 15.2 ps at FF; 14.4 ps in the own clock report | fifth-pass, 6f41424 |
+| placement, WNS within 5% | -47 ps | +46.1 ps, ideal clock | fifth-pass, 6f41424 |
+| hold buffers | none set | 1,148 at the tree stage, none at global route, 103 in the ECO | fifth-pass, 6f41424 |
+| clock latency and spread | registers on port paths near the mean | mean 349.7 ps at SS, spread 110.6 ps (sign-off) | fifth-pass, 6f41424 |
+| routing | no overflow, no router or deck marker | none; DRC deck clean in 82 of 408 windows | fifth-pass, 6f41424 |
+| static IR drop | 3% per rail | 1.47% on VDD, 1.30% on VSS; estimate, typical-only macro views | fifth-pass, 6f41424 |
+| size | about 50,000 cells | 54,084 cells at two lanes | fifth-pass, f52b0dc |
+| throughput at two lanes | 6,144 cycles per block | 5,633 cycles, 6.28 times the 3.84 Msps line rate, in the sustained run on the final netlist | fifth-pass, 6f41424 |
+| results against the model | bit-exact | ten of ten bench runs pass, on RTL and the routed netlist | fifth-pass, 6f41424 |
+| outline | 1.4:1, 54%, fixed at RTL freeze | 235.116 x 167.940 um (39,485 um2), 54.0% at the floorplan, 55.3% after routing | fifth-pass, 6f41424 |
+| scripted registers from their slots | 1 um | 0.594 um | fifth-pass, 6f41424 |
+| SLVT share | 32% of cells | 7.76% | fifth-pass, 6f41424 |
+| idle standard-cell power | 15% of full load | 1.95%, TT with extracted wires; estimate | fifth-pass, 6f41424 |
+| scan | eight chains, flushed | 8 chains of 1,079 and 1,080 flops, each flushed | fifth-pass, 6f41424 |
+| signal and power layers | M1 to M7, M8 and M9 | signals on M2 to M7, straps on M9 (to the north and south edges), rails on M1 and M2 | fifth-pass, 6f41424 |
+| coverage | 90% lines and branches | 99.7% lines, 99.0% branches, in CI | fifth-pass, 6f41424 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 with the activity testbench; 26 of 30 and 18 of 20 by the main testbench, which binds at a release | fifth-pass, 6f41424 |
+| hand-off views | loadable as delivered | four Liberty views read by OpenSTA with no warning, LEF and supply netlist linked by OpenROAD, resolved constraints of both modes equal to sign-off's worst setup and hold at SS, TT and FF within 1 ps (to 0.001 ps) | fifth-pass, c5fa45a |
 
 Figures that rest on the SRAM macros' typical-only abstract views (timing
 into and out of the macros, power and IR drop) are estimates.
@@ -84,7 +94,8 @@ signed off.
                      # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
     make picture PICTURE=runs/NAME   # placement and routing pictures of the final database
     make hold-report # hold buffers by endpoint class, at the tree stage and on the final layout
-    make release RUN=NAME   # release archive under build/ and the hand-off folder handoff/
+    make release-check      # the hand-off views read as the chip level reads them, against sign-off's slacks
+    make release RUN=NAME   # checks the views, then the release archive under build/ and handoff/
     make ci          # what CI runs: make test, the flow through placement, signoff --early, floorplan check
 
 `build/` is best made a link to a folder under `/var/cache`. Every stage
@@ -103,4 +114,4 @@ reruns only when the content of its inputs changes.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, locked limits, pending list and our own checks |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | LEF and Liberty views of the release and the manifest of its archive, written by `make release` |
+| `handoff/` | LEF and the four Liberty views of the release and the manifest of its archive, written by `make release` |
