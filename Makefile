@@ -6,23 +6,36 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 DESIGN := tsurugi_pss
-FLOW_BUILD ?= build/$(DESIGN)
+# Designs
+# The block, and beside it the three-lane derivative: make VARIANT=3lane TARGET, or make TARGET-3lane. A
+# derivative has its own name, design description, flow settings (flow/NAME.mk), sign-off configuration
+# and build folder.
+VARIANT ?=
+NAME := $(DESIGN)$(if $(VARIANT),_$(VARIANT))
+DESIGN_JSON := $(if $(VARIANT),designs/$(NAME).json,design.json)
+ifneq ($(VARIANT),)
+include flow/$(NAME).mk
+endif
+FLOW_BUILD ?= build/$(NAME)
 SIGNOFF_BUILD ?= build/signoff
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_ARGS ?=
 THREADS ?= 8
-LANES ?= 2
-export FLOW_BUILD THREADS LANES
 
 # Design files
-read_design = $(if $(wildcard design.json),$(shell python3 -c 'import json; design = json.load(open("design.json")); print($(1))'))
+read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))'))
+# The lane count is the RTL's default (2) unless the design description defines TSURUGI_PSS_LANES.
+LANES ?= $(call read_design,dict(d.split("=", 1) for d in design.get("defines") or []).get("TSURUGI_PSS_LANES", 2))
+FLOORPLAN_DIE ?=
+SIGNOFF_LIMITS := signoff/$(NAME).limits.toml
+export FLOW_BUILD THREADS LANES DESIGN_JSON FLOORPLAN_DIE SIGNOFF_LIMITS
 RTL_FILES := $(call read_design," ".join(design["files"]))
 RTL_INCLUDES := $(call read_design," ".join(design["inc"] or []))
 CLOCK_PERIOD_PS := $(call read_design,round(design["clocks"][0]["period_ns"] * 1000))
 # The constraints that the layout stages read; the hand-off views' own SDC files restart no stage.
 CONSTRAINTS := constraints/tsurugi_pss.common.tcl constraints/tsurugi_pss.func.sdc constraints/tsurugi_pss.shift.sdc
 # The part of design.json that synthesis reads; bench settings do not restart the flow
-SYNTH_FIELDS := $(if $(wildcard design.json),$(shell python3 -c 'import json, hashlib; d = json.load(open("design.json")); print(hashlib.sha256(json.dumps([d[k] for k in ("top", "files", "inc", "clocks")]).encode()).hexdigest())'))
+SYNTH_FIELDS := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, hashlib; d = json.load(open("$(DESIGN_JSON)")); print(hashlib.sha256(json.dumps([d[k] for k in ("top", "files", "inc", "clocks")]).encode()).hexdigest())'))
 
 # Stage stamps
 # A stage's .sha file is rewritten only when the hash of its inputs changes, and the stage depends on
@@ -42,7 +55,7 @@ all: place
 
 # Synthesis
 $(FLOW_BUILD)/1_synth.sha: FORCE
-	@test -f design.json || { echo "design.json is missing" >&2; exit 1; }
+	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing" >&2; exit 1; }
 	$(call stamp,flow/scripts/synth.tcl $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))),LANES=$(LANES) $(SYNTH_FIELDS))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sha
@@ -53,9 +66,12 @@ $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sha
 synth: $(FLOW_BUILD)/1_synth.v
 
 # OpenROAD stages: name, checkpoint, previous checkpoint
+# A stage's settings, such as a derivative's outline, count with its inputs.
+floorplan_SETTINGS := $(FLOORPLAN_DIE)
+
 define openroad_stage
 $(FLOW_BUILD)/$(basename $(2)).sha: $(FLOW_BUILD)/$(3) FORCE
-	$$(call stamp,$(call stage_scripts,$(1)) $(CONSTRAINTS) $(FLOW_BUILD)/$(3),)
+	$$(call stamp,$(call stage_scripts,$(1)) $(CONSTRAINTS) $(FLOW_BUILD)/$(3),$$($(1)_SETTINGS))
 
 $(FLOW_BUILD)/$(2): $(FLOW_BUILD)/$(basename $(2)).sha
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -114,9 +130,10 @@ views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_sh
 # signoff judges every group in both modes at both corners; then the checks of our own run, each to the
 # end, and the target fails if signoff failed or any own check missed.
 OWN_REPORTS := $(FLOW_BUILD)/reports/own
-signoff: $(FLOW_BUILD)/7_eco.gds views
+# A derivative has no hand-off views until its release.
+signoff: $(FLOW_BUILD)/7_eco.gds $(if $(VARIANT),,views)
 	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/failed
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/$(DESIGN) || echo signoff >> $(OWN_REPORTS)/failed
+	signoff run signoff/$(NAME).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/$(NAME) || echo signoff >> $(OWN_REPORTS)/failed
 	$(MAKE) --no-print-directory -k own-checks || echo own-checks >> $(OWN_REPORTS)/failed
 	@if [ -f $(OWN_REPORTS)/failed ]; then echo "Failed: $$(cat $(OWN_REPORTS)/failed)" >&2; exit 1; fi
 
@@ -162,11 +179,22 @@ test:
 	python3 -m pytest -q -p no:cacheprovider model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_BUILD)/ci
 
+# The derivative's part of CI: its lock, design description and bench, and its constraints on its
+# synthesized netlist. Its placement and layout stages run outside CI (README).
+ci-derivative: synth
+	signoff run signoff/$(NAME).toml --only lock,design,bench -j 4 --out $(SIGNOFF_BUILD)/ci_$(NAME)
+	signoff run signoff/$(NAME).toml --early $(FLOW_BUILD)/1_synth.v --out $(SIGNOFF_BUILD)/early_$(NAME)
+
 ci: test ci-place
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_BUILD)/early
 	python3 flow/scripts/check_floorplan.py
 	python3 flow/scripts/check_floorplan.py --self-test
 	python3 tests/cases/views/run_cases.py
+	env -u FLOW_BUILD -u LANES -u FLOORPLAN_DIE -u DESIGN_JSON -u SIGNOFF_LIMITS $(MAKE) --no-print-directory VARIANT=3lane ci-derivative
+
+# make TARGET-3lane: TARGET for the three-lane derivative, in its own build folder
+%-3lane: FORCE
+	env -u FLOW_BUILD -u LANES -u FLOORPLAN_DIE -u DESIGN_JSON -u SIGNOFF_LIMITS $(MAKE) --no-print-directory VARIANT=3lane $*
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -1,6 +1,12 @@
 // TSURUGI-PSS, PSS detector for two receive antennas with LANES correlation lanes
+
+// The block has two lanes. The three-lane derivative sets TSURUGI_PSS_LANES to 3 in its design description.
+`ifndef TSURUGI_PSS_LANES
+`define TSURUGI_PSS_LANES 2
+`endif
+
 module tsurugi_pss #(
-  parameter int LANES = 2
+  parameter int LANES = `TSURUGI_PSS_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

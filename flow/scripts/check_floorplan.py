@@ -23,6 +23,9 @@ ASPECT = 1.4
 ASPECT_TOLERANCE = 0.01
 # The outline fixed at RTL freeze (die, in um); its area is the specification's die_area_um2 bound.
 DIE_UM = (235.116, 167.940)
+# A derivative's outline comes from its flow settings (FLOORPLAN_DIE): "WIDTH HEIGHT", or "derive" until
+# its RTL freeze, when only utilization and aspect are held.
+OUTLINE_SETTING = os.environ.get("FLOORPLAN_DIE", "").strip()
 KEEPOUT_UM = 1.0
 ORIENTATIONS = {"R0", "MY"}
 PIN_SIDES = [
@@ -120,8 +123,24 @@ def check_outline(checker, block, label):
     checker.item("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
                  f"die {microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, {aspect:.3f}:1, target {ASPECT}:1")
     size = (microns(block, die.dx()), microns(block, die.dy()))
-    checker.item("outline", all(abs(a - b) < 1e-3 for a, b in zip(size, DIE_UM)),
-                 f"die {size[0]:.3f} x {size[1]:.3f} um, fixed at {DIE_UM[0]:.3f} x {DIE_UM[1]:.3f} um")
+    fixed = fixed_outline()
+    if fixed is None:
+        print(f"NOTE  outline: die {size[0]:.3f} x {size[1]:.3f} um, derived from the netlist, not fixed until RTL freeze")
+        return
+    checker.item("outline", all(abs(a - b) < 1e-3 for a, b in zip(size, fixed)),
+                 f"die {size[0]:.3f} x {size[1]:.3f} um, fixed at {fixed[0]:.3f} x {fixed[1]:.3f} um")
+
+
+def fixed_outline():
+    """The die that the settings fix, or None while a derivative derives it."""
+    if not OUTLINE_SETTING:
+        return DIE_UM
+    if OUTLINE_SETTING == "derive":
+        return None
+    fields = OUTLINE_SETTING.split()
+    if len(fields) != 2:
+        raise ValueError(f"FLOORPLAN_DIE is {OUTLINE_SETTING!r}: give 'WIDTH HEIGHT' in um, or derive")
+    return (float(fields[0]), float(fields[1]))
 
 
 def check_macros(checker, block):
@@ -230,6 +249,14 @@ def check_settings(checker):
     rail_layers = set(re.findall(r"add_pdn_stripe .*-layer (M\d).*-followpins", text))
     checker.item("setting power layers", bool(strap_layers) and strap_layers <= STRAP_LAYERS and rail_layers <= RAIL_LAYERS,
                  f"straps on {' '.join(sorted(strap_layers)) or 'no layer'}, rails on {' '.join(sorted(rail_layers)) or 'no layer'}")
+    if OUTLINE_SETTING:
+        fixed = fixed_outline()
+        if fixed is None:
+            print("NOTE  setting outline: FLOORPLAN_DIE is derive, so the floorplan sizes the die from the netlist "
+                  "until RTL freeze")
+        else:
+            checker.item("setting outline", True, f"FLOORPLAN_DIE fixes the die at {fixed[0]} x {fixed[1]} um")
+        return
     text = open(floorplan).read()
     width = re.search(r"^set die_width ([0-9.]+)$", text, re.M)
     height = re.search(r"^set die_height ([0-9.]+)$", text, re.M)

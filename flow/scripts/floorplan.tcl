@@ -28,11 +28,33 @@ foreach inst [$block getInsts] {
 # frozen netlist's cells and macros filled 54% of it. It stays fixed, so that a later RTL change
 # cannot move it; the utilization that the current netlist gives in it is reported below.
 # The margin is a whole number of rows and of M1 pitches, so rows and tracks keep the kit's grid.
+# A derivative gives its own outline in FLOORPLAN_DIE: "WIDTH HEIGHT" in um once its RTL is frozen, or
+# "derive" until then, which sizes the die from this netlist at the same 54% and 1.4:1.
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
 set die_width 235.116
 set die_height 167.940
+set outline_setting [expr {[info exists ::env(FLOORPLAN_DIE)] ? [string trim $::env(FLOORPLAN_DIE)] : ""}]
+if {$outline_setting eq "derive"} {
+  # (1.4 h - 2 m)(h - 2 m) = (cells + macros) / 0.54, then the core is rounded to whole rows in height
+  # and to an even number of sites in width.
+  set aspect 1.4
+  set target [expr {($cell_area + $macro_area) / 0.54}]
+  set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+  set c [expr {4.0 * $margin * $margin - $target}]
+  set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+  set die_height [expr {round(($height - 2.0 * $margin) / $row_height) * $row_height + 2.0 * $margin}]
+  set pair [expr {2.0 * $site_width}]
+  set die_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $pair) * $pair + 2.0 * $margin}]
+  puts [format "Floorplan: outline derived from the netlist at 54%% and %.1f:1" $aspect]
+} elseif {$outline_setting ne ""} {
+  if {[llength $outline_setting] != 2 || ![string is double -strict [lindex $outline_setting 0]] \
+      || ![string is double -strict [lindex $outline_setting 1]]} {
+    error "FLOORPLAN_DIE is \"$outline_setting\": give \"WIDTH HEIGHT\" in um, or derive"
+  }
+  lassign $outline_setting die_width die_height
+}
 set core_width [expr {$die_width - 2.0 * $margin}]
 set core_height [expr {$die_height - 2.0 * $margin}]
 foreach {name value pitch} [list "core width" $core_width [expr {2.0 * $site_width}] "core height" $core_height $row_height] {
