@@ -27,8 +27,10 @@ read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; d
 # The lane count is the RTL's default (2) unless the design description defines TSURUGI_PSS_LANES.
 LANES ?= $(call read_design,dict(d.split("=", 1) for d in design.get("defines") or []).get("TSURUGI_PSS_LANES", 2))
 FLOORPLAN_DIE ?=
+FLOORPLAN_SHORT_ROW_UM ?=
+ECO_HOLD_MARGIN_PS ?=
 SIGNOFF_LIMITS := signoff/$(NAME).limits.toml
-export FLOW_BUILD THREADS LANES DESIGN_JSON FLOORPLAN_DIE SIGNOFF_LIMITS
+export FLOW_BUILD THREADS LANES DESIGN_JSON FLOORPLAN_DIE FLOORPLAN_SHORT_ROW_UM ECO_HOLD_MARGIN_PS SIGNOFF_LIMITS
 RTL_FILES := $(call read_design," ".join(design["files"]))
 RTL_INCLUDES := $(call read_design," ".join(design["inc"] or []))
 CLOCK_PERIOD_PS := $(call read_design,round(design["clocks"][0]["period_ns"] * 1000))
@@ -67,7 +69,8 @@ synth: $(FLOW_BUILD)/1_synth.v
 
 # OpenROAD stages: name, checkpoint, previous checkpoint
 # A stage's settings, such as a derivative's outline, count with its inputs.
-floorplan_SETTINGS := $(FLOORPLAN_DIE)
+floorplan_SETTINGS := $(FLOORPLAN_DIE) $(FLOORPLAN_SHORT_ROW_UM)
+eco_SETTINGS := $(ECO_HOLD_MARGIN_PS)
 
 define openroad_stage
 $(FLOW_BUILD)/$(basename $(2)).sha: $(FLOW_BUILD)/$(3) FORCE
@@ -190,11 +193,11 @@ ci: test ci-place
 	python3 flow/scripts/check_floorplan.py
 	python3 flow/scripts/check_floorplan.py --self-test
 	python3 tests/cases/views/run_cases.py
-	env -u FLOW_BUILD -u LANES -u FLOORPLAN_DIE -u DESIGN_JSON -u SIGNOFF_LIMITS $(MAKE) --no-print-directory VARIANT=3lane ci-derivative
+	env -u FLOW_BUILD -u LANES -u FLOORPLAN_DIE -u FLOORPLAN_SHORT_ROW_UM -u ECO_HOLD_MARGIN_PS -u DESIGN_JSON -u SIGNOFF_LIMITS $(MAKE) --no-print-directory VARIANT=3lane ci-derivative
 
 # make TARGET-3lane: TARGET for the three-lane derivative, in its own build folder
 %-3lane: FORCE
-	env -u FLOW_BUILD -u LANES -u FLOORPLAN_DIE -u DESIGN_JSON -u SIGNOFF_LIMITS $(MAKE) --no-print-directory VARIANT=3lane $*
+	env -u FLOW_BUILD -u LANES -u FLOORPLAN_DIE -u FLOORPLAN_SHORT_ROW_UM -u ECO_HOLD_MARGIN_PS -u DESIGN_JSON -u SIGNOFF_LIMITS $(MAKE) --no-print-directory VARIANT=3lane $*
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -113,14 +113,19 @@ report_clock_skew -hold
 
 # wake-up path
 # From the ungated input register through header decode to the root gates' enables, which are clocked
-# at the root beside the clk pin, early against the registers behind them.
+# early against the registers behind them. The tree builder moves each gate from the clk pin, where
+# the tree stage puts it, to the middle of its branch, so the report gives how far each one went.
 set enables [lmap gate $gates { sta::find_pin "[$gate getName]/ENA" }]
+set clock_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 foreach gate $gates enable $enables {
   set path [lindex [find_timing_paths -path_delay max -to $enable -scenes slow] 0]
   if {$path eq ""} {
     error "No timed path reaches [$gate getName]/ENA"
   }
-  puts [format "CLOCK wake-up %s: setup slack %s ps at slow" [$gate getName] [ps [$path slack]]]
+  set gate_box [$gate getBBox]
+  set distance [expr {(abs([$gate_box xMin] + [$gate_box xMax] - [$clock_box xMin] - [$clock_box xMax]) \
+    + abs([$gate_box yMin] + [$gate_box yMax] - [$clock_box yMin] - [$clock_box yMax])) / (2.0 * [$block getDbUnitsPerMicron])}]
+  puts [format "CLOCK wake-up %s: setup slack %s ps at slow, gate %.1f um from the clk pin" [$gate getName] [ps [$path slack]] $distance]
 }
 report_checks -path_delay max -scenes slow -to $enables -fields {slew capacitance fanout}
 

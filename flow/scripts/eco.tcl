@@ -37,7 +37,15 @@ set late_ports [late_port_registers $port_pins]
 # the bound: on extracted wires the fourth pass's worst path (accumulator select to write data) met
 # setup by 0.0 ps.
 set setup_margin 12
-if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= 0 && $electrical == 0 && $early_ports == 0 && $late_ports == 0} {
+
+# Hold is repaired to 5 ps on the round's own parasitics, which the block's sign-off saw as +0.2 ps. A
+# derivative can keep a margin at FF (ECO_HOLD_MARGIN_PS): the round then runs below that margin and
+# repairs to it plus the same 5 ps.
+set hold_margin 0
+if {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+}
+if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12 && $electrical == 0 && $early_ports == 0 && $late_ports == 0} {
   puts "ECO: no miss, the layout stays as it is"
 } else {
   # placement before the repair
@@ -103,7 +111,7 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= 0 && $electrical == 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
   set_dont_use $hold_cells
 
   # legalization

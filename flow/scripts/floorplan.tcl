@@ -214,6 +214,31 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
+# short rows
+# tapcell cuts the rows again with a halo of its own, which leaves pieces of 4.32 um in the pocket under
+# the root buffer. At three lanes the grid drew a stub of M9 over them, so a derivative's settings can
+# remove rows shorter than FLOORPLAN_SHORT_ROW_UM, with their taps. The block keeps its rows as released.
+if {[info exists ::env(FLOORPLAN_SHORT_ROW_UM)] && $::env(FLOORPLAN_SHORT_ROW_UM) ne ""} {
+  set shortest [expr {round($::env(FLOORPLAN_SHORT_ROW_UM) * $dbu)}]
+  set short_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] >= $shortest} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      set inst_box [$inst getBBox]
+      if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP} && [$inst_box yMin] == [$box yMin] \
+          && [$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbRow_destroy $row
+    incr short_rows
+  }
+  puts "Rows under $::env(FLOORPLAN_SHORT_ROW_UM) um removed: $short_rows"
+}
+
 # pins
 # The sample stream and the clock enter the south band's west edge beside the input register,
 # results leave its east edge beside the peak unit, and each scan chain's ends share a south slot.
