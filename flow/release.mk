@@ -1,6 +1,6 @@
 # Release of the final layout, included by the top-level Makefile
 
-RELEASE_VERSION ?= 1.1
+RELEASE_VERSION ?= 1.2
 RELEASE_DIR ?= $(FLOW_BUILD)/release
 HANDOFF ?= handoff
 SIGNOFF_REPORT ?= $(SIGNOFF_BUILD)/$(DESIGN)/report.json

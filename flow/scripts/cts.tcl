@@ -13,8 +13,9 @@ proc center {box} {
 
 # root clock gates beside the clk pin
 # Global placement leaves each gate among its registers, up to 80 um from the pin. They move next to the
-# pin, where the plan puts them beside the input register and header decode, so that every gated tree
-# starts at the root and the enable paths stay short.
+# pin, beside the input register and header decode, so that the tree starts from the root. The tree
+# builder then moves each gate to the middle of its own branch, and the clock report gives where each
+# one ends and its wake-up slack.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 lassign [center [$clock_pin getBBox]] clock_x clock_y
 set core [$block getCoreArea]
