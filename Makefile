@@ -94,7 +94,7 @@ $(eval $(call openroad_stage,route,5_route.odb,4_2_cts.odb))
 $(eval $(call openroad_stage,finish,6_final.odb,5_route.odb))
 $(eval $(call openroad_stage,eco,7_eco.odb,6_final.odb))
 
-.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-clock check-final-floorplan picture release hold-report
+.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-clock check-floorplan check-final-floorplan picture release hold-report
 
 scan: scan_stitch
 
@@ -158,6 +158,10 @@ check-clock: $(FLOW_BUILD)/7_eco.odb
 	@mkdir -p $(OWN_REPORTS)
 	CLOCK_REPORT_DB=7_eco.odb openroad -exit -no_init -no_splash -threads $(THREADS) \
 	  -log $(OWN_REPORTS)/clock_report.log flow/scripts/clock_report.tcl
+
+# Outline, macros, pins, grid and slots on the floorplan and placement databases, with the flow settings
+check-floorplan: $(FLOW_BUILD)/4_place.odb
+	python3 flow/scripts/check_floorplan.py $(FLOW_BUILD)
 
 # Macros, pins, grid, scan chains and the sliced registers' slots on the final layout
 check-final-floorplan: $(FLOW_BUILD)/7_eco.odb

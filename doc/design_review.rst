@@ -5,8 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below was shown with a failing case, and the plan and
 the specification carry each fix. The second table holds the findings of a
 later review of the plan, taken up after RTL work had started, the third
-those of a review of the third full pass, and the fourth those of a reading
-of the release 1.0 hand-off package as the chip level would read it.
+those of a review of the third full pass, the fourth those of a reading
+of the release 1.0 hand-off package as the chip level would read it, and the
+fifth those of a review of the three-lane derivative's floorplan before its
+first placement.
 
 First review
 ------------
@@ -352,3 +354,70 @@ fifth-pass, whose layout is release 1.1.
      - Minor
      - The rows give the cells' and macros' area in um2.
      - ``runs/runs.rst``
+
+Three-lane floorplan review
+---------------------------
+
+Before the derivative's first placement, its floorplan, pins, grid and clock
+plan were read against the requirements and the plan by an engineer who had
+no part in them, on its floorplan and grid databases (die 251.748 x
+179.820 um, ten macros, 74,151 cells). The cases worked were the channel
+widths against the ten macros' signal pins, the spectrum stream to three
+lanes at different bin offsets, the three lanes' magnitudes into the
+accumulator slices, the port registers, static drop with 2 mW for each
+256x256 macro and 1 mW for each other macro, and the clock tree across the
+larger die. None of them showed a timing, channel or drop miss. The
+estimates were a third of a period or more of margin on the spectrum and
+root paths into the lowest lane, the slice channel at about 58% of its
+vertical tracks, and a drop of about 1.7% against 3%. The three findings
+follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - ``tapcell`` cuts the rows again with a halo of its own and left four
+       rows of 4.32 um (x 58.37 to 62.69 um, y 99.90 to 100.98 um) in the
+       pocket under the root buffer. The grid drew a VDD stub of M9,
+       0.10 x 1.67 um, over them. Every other M9 shape runs the full height
+       of the die, and the hand-off LEF step refuses a strap that does not.
+     - Serious
+     - The derivative's flow settings remove rows under 8 um after
+       ``tapcell``, with their taps. The block keeps its rows as released
+       (it has three such rows and no stub).
+     - Run 3lane-first-pass (4 rows removed, no M9 shape shorter than the
+       die)
+   * - TR-2
+     - The plan puts the root clock gates beside the ``clk`` pin, and the
+       tree stage moves them there, but the tree builder then moves each to
+       the middle of its branch. In the block's tree database the
+       accumulator gate sits at (145.6, 108.0) um, and the wake-up paths
+       kept 238.5 ps or more. On the wider die the accumulator branch
+       reaches x 249 um, so the enable wire gets longer.
+     - Minor
+     - The gates stay where the tree builder puts them, which shortens each
+       gated branch. The clock report gives each gate's distance from the
+       pin beside its wake-up slack, and fails on a wake-up miss.
+     - Clock report of run 3lane-first-pass (gates 73.6 to 227.2 um from
+       the pin, every wake-up path +126.4 ps or more at SS; the block's
+       report gives 71.6 to 198.6 um and +238.5 ps)
+   * - TR-3
+     - The plan gives the grid's straps on M8 and M9 and an outline of about
+       227 x 162 um from 7,000 to 7,500 um2 of cells. The grid has no M8
+       strap, and the derivative's netlist has 10,742 um2 of cells.
+     - Minor
+     - The floorplan page gives the derivative's outline and states the
+       grid as built, with the reason that M8 carries no strap.
+     - ``doc/floorplan.rst``
+
+Two further observations were carried into the first pass. The lane channel
+now feeds two transpose buffers to the south band, about twice the vertical
+traffic of the block's, so global-route congestion is read there first. The
+port registers span a wider die, so the port balance of the tree stage and
+the ECO is expected to work harder than in the block.

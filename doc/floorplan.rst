@@ -357,3 +357,116 @@ stitched, and every lane register within 1 um of its slot. It prints one line
 an item and fails on any miss. ``check_floorplan.py --self-test`` runs it on
 the bad cases in ``tests/cases/floorplan``, each of which must miss the items
 that it names.
+
+Three-lane derivative
+---------------------
+
+The derivative (``make TARGET-3lane``, build folder
+``build/tsurugi_pss_3lane``) uses the same scripts with ``LANES`` at 3 and
+the settings in ``flow/tsurugi_pss_3lane.mk``. Its floorplan follows the
+block's: the same north row with the third transpose buffer under the second,
+the same pins and grid, and three lane bands below the row. Its outline was
+derived from its own netlist with the formula above (``FLOORPLAN_DIE =
+derive``) and, at its RTL freeze after the first full pass, fixed at the die
+that this gave (``FLOORPLAN_DIE = 251.748 179.820``), which rebuilds the same
+floorplan database. ``check_floorplan.py`` holds the derivative to that
+outline through the same setting. The figures below are from run
+3lane-first-pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Three lanes
+     - Two lanes
+   * - Cell area with scan flops
+     - 10,742 um2
+     - 7,957 um2
+   * - Macro area
+     - 12,733 um2 (ten macros)
+     - 12,452 um2 (nine macros)
+   * - Core
+     - 247.428 x 175.500 um
+     - 230.796 x 163.620 um
+   * - Die
+     - 251.748 x 179.820 um (1.400:1), 45,269 um2
+     - 235.116 x 167.940 um (1.400:1), 39,485 um2
+   * - Utilization at the floorplan
+     - 54.1%
+     - 54.0%
+
+The larger core widens every channel, since the macro row is the same
+158.3 um. The width left after four minimum channels is shared by facing
+pins as in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Facing pins
+     - West edge (um)
+     - Width (um)
+   * - Front end
+     - 542
+     - 18.88
+     - 20.75
+   * - Lane
+     - 762
+     - 73.07
+     - 22.68
+   * - Slice, between accumulator slices 0 and 1
+     - 1,044
+     - 137.36
+     - 25.15
+   * - Slice, at the east edge
+     - 522
+     - 229.01
+     - 20.58
+
+The macros keep the block's order and orientations. The row's bottom edge is
+at y 93.600 um (``SPEC1``), and the transpose buffers stand at
+(64.711, 102.000) um for lane 0 and at (95.751, 144.048) and
+(95.751, 110.400) um for lanes 1 and 2.
+
+``tapcell`` cuts the rows again with a halo of its own, and in the pocket
+under the root buffer it left four rows of 4.32 um over which the grid drew a
+stub of M9. The derivative's settings remove rows under 8 um after
+``tapcell``, with their taps (``FLOORPLAN_SHORT_ROW_UM``). The channels' rows
+of 13.7 um stay.
+
+The south band holds three lanes of 107 rows (28.9 um) each, so each lane's
+rows run longer than in the block. The lanes reach x 197 um of the 231 um
+that the script allows, which leaves the south-east corner to the peak unit
+and the result registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (each lane)
+     - Bits a row
+     - Rows
+     - Width (um)
+   * - ``u_product``
+     - 12
+     - 36
+     - 24.2
+   * - ``u_pass_a``
+     - 31
+     - 61
+     - 57.3
+   * - ``u_twiddle``
+     - 21
+     - 27
+     - 39.9
+   * - ``u_pass_b``
+     - 29
+     - 52
+     - 54.7
+
+The script places 6,108 registers in three lanes, the worst 0.702 um from its
+slot after the rows are legalized and after repair.
+
+The grid is the block's. The M9 straps run 1.6 um wide, one of each net every
+8 um, over the whole die and reach the M4 rails of all ten macros through via
+stacks. M8 carries no strap, because straps there left a register file with
+stacks on 6 of its 44 rails (see Power grid above).

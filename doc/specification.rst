@@ -394,6 +394,12 @@ banks, so each bank holds two of the four blocks of an occasion. For example, a
 search of four occasions reads each bank 45,056 times and writes it 2,048
 times.
 
+At three lanes a block takes 15 slots, so the root buffer reads 15,360N
+words and each spectrum bank 7,680N. Lanes 0 and 1 run 15 transforms a block
+and lane 2, which is idle in slot 2, runs 14, so the transpose buffers see
+15,360N, 15,360N and 14,336N accesses of each kind. The input ring and the
+accumulator slices keep their two-lane numbers.
+
 The transpose rule holds cycle by cycle: in every cycle the read enable of a
 transpose buffer equals its write enable of 236 cycles before. The only
 exception is a reset, which ends every transform in flight, so the writes of

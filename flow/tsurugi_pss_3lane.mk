@@ -1,10 +1,9 @@
 # Flow settings of the three-lane derivative, read by the Makefile for make VARIANT=3lane or make TARGET-3lane
 
 # Outline
-# Until the derivative's RTL freeze, the floorplan sizes the die from its netlist so that cells and macros
-# fill 54% of the core, 1.4 times wider than tall (FLOORPLAN_DIE = derive). At the freeze the outline is
-# fixed here as "WIDTH HEIGHT" in um.
-FLOORPLAN_DIE := derive
+# Fixed at the derivative's RTL freeze: the die that the floorplan derived from the frozen netlist, so that
+# cells and macros fill 54.1% of the core, 1.4 times wider than tall (run 3lane-first-pass).
+FLOORPLAN_DIE := 251.748 179.820
 
 # ECO
 # Hold at FF keeps 5 ps at the end of the round, where the block's round repairs to no margin.

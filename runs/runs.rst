@@ -9,19 +9,22 @@ are sign-off's timing of the ECO database. The area is that of the standard
 cells and macros, in um2 (for the synthesis rows, the cells' area in the
 synthesised netlist, 9,917 and 7,328 um2, plus the macros'). The record of
 each run is the file of its name in this folder, and that of release-1.1,
-the release run of run fifth-pass, is in the fifth-pass record.
+the release run of run fifth-pass, is in the fifth-pass record. The rows
+synth-3lane and 3lane-first-pass are of the three-lane derivative.
 
-============ ======= ================== ======== ======== ========= ======== ======= ==================
-run          commit  stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC     area (um2)
-============ ======= ================== ======== ======== ========= ======== ======= ==================
-synth-lanes  c3f6b20 synthesis, 3 lanes n/a      n/a      n/a       n/a      n/a     22,438 with macros
-synth-lanes  10b7c59 synthesis, 2 lanes n/a      n/a      n/a       n/a      n/a     19,574 with macros
-bench-lanes2 10b7c59 RTL bench          n/a      n/a      n/a       n/a      n/a     n/a
-place-trial  42a6291 placement          +2.2     0        -17.9     0        not run 20,573 with macros
-first-pass   136064d final, extracted   -9.0     -9.0     -15.1     0        0       21,002 with macros
-second-pass  4169027 ECO, sign-off      +5.3     0        +4.9      0        0       21,032 with macros
-third-pass   95d7177 ECO, sign-off      +3.1     0        +5.1      0        0       21,031 with macros
-fourth-pass  988369c ECO, sign-off      +20.5    0        +1.6      0        0       20,761 with macros
-fifth-pass   6f41424 ECO, sign-off      +16.7    0        +0.2      0        0       20,762 with macros
-release-1.1  10ab126 release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
-============ ======= ================== ======== ======== ========= ======== ======= ==================
+================= ======= ================== ======== ======== ========= ======== ======= ==================
+run               commit  stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC     area (um2)
+================= ======= ================== ======== ======== ========= ======== ======= ==================
+synth-lanes       c3f6b20 synthesis, 3 lanes n/a      n/a      n/a       n/a      n/a     22,438 with macros
+synth-lanes       10b7c59 synthesis, 2 lanes n/a      n/a      n/a       n/a      n/a     19,574 with macros
+bench-lanes2      10b7c59 RTL bench          n/a      n/a      n/a       n/a      n/a     n/a
+place-trial       42a6291 placement          +2.2     0        -17.9     0        not run 20,573 with macros
+first-pass        136064d final, extracted   -9.0     -9.0     -15.1     0        0       21,002 with macros
+second-pass       4169027 ECO, sign-off      +5.3     0        +4.9      0        0       21,032 with macros
+third-pass        95d7177 ECO, sign-off      +3.1     0        +5.1      0        0       21,031 with macros
+fourth-pass       988369c ECO, sign-off      +20.5    0        +1.6      0        0       20,761 with macros
+fifth-pass        6f41424 ECO, sign-off      +16.7    0        +0.2      0        0       20,762 with macros
+release-1.1       10ab126 release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
+synth-3lane       3c67a74 synthesis, 3 lanes n/a      n/a      n/a       n/a      n/a     22,463 with macros
+3lane-first-pass  415f0dc ECO, sign-off      +11.6    0        -0.8      0        0       23,884 with macros
+================= ======= ================== ======== ======== ========= ======== ======= ==================

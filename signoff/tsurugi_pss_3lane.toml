@@ -38,6 +38,7 @@ model = ["rtl/macros/fakeram7_256x256.v"]
 top = "tsurugi_pss_activity_tb"
 files = ["tb/tsurugi_pss_tb.sv", "tests/activity/activity_probes.sv", "tests/activity/tsurugi_pss_activity_tb.sv"]
 plusargs = ["+test=workload", "+test=reset", "+test=packets", "+test=abort"]
+defines = ["TSURUGI_PSS_LANES=3"]
 timescale = "1ns/1ps"
 
 # Modes

@@ -1,20 +1,57 @@
 // Probes on the macro enables and the root clock gates, bound by module name
+// The lane count follows the design's (two, or three for the derivative).
+`ifndef TSURUGI_PSS_LANES
+`define TSURUGI_PSS_LANES 2
+`endif
+
 package activity_pkg;
 
-  localparam int MACROS = 9;
-  localparam int GATES = 5;
+  localparam int LANES = `TSURUGI_PSS_LANES;
+  localparam int SLICES = 3;
+  localparam int MACROS = 4 + LANES + SLICES;
+  localparam int GATES = LANES + 3;
 
   localparam int RING = 0;
   localparam int BANK_0 = 1;
   localparam int BANK_1 = 2;
   localparam int ROOTS = 3;
   localparam int TRANSPOSE_0 = 4;
-  localparam int TRANSPOSE_1 = 5;
-  localparam int SLICE_0 = 6;
+  localparam int SLICE_0 = TRANSPOSE_0 + LANES;
 
-  string macro_name [MACROS] = '{"input ring", "spectrum bank 0", "spectrum bank 1", "root buffer", "transpose buffer of lane 0",
-                                 "transpose buffer of lane 1", "accumulator slice 0", "accumulator slice 1", "accumulator slice 2"};
-  string gate_name [GATES] = '{"front", "lane 0", "lane 1", "accumulator", "peak"};
+  // Names for messages, and the instance name parts that find each macro and gate
+  string macro_name [MACROS];
+  string macro_part [MACROS];
+  string gate_name [GATES];
+  string gate_part [GATES];
+
+  function automatic void name_places();
+    macro_name[RING] = "input ring";
+    macro_part[RING] = "u_ring";
+    for (int bank = 0; bank < 2; bank++) begin
+      macro_name[BANK_0 + bank] = $sformatf("spectrum bank %0d", bank);
+      macro_part[BANK_0 + bank] = $sformatf("u_bank_%0d", bank);
+    end
+    macro_name[ROOTS] = "root buffer";
+    macro_part[ROOTS] = "u_roots";
+    for (int lane = 0; lane < LANES; lane++) begin
+      macro_name[TRANSPOSE_0 + lane] = $sformatf("transpose buffer of lane %0d", lane);
+      macro_part[TRANSPOSE_0 + lane] = $sformatf("gen_lane[%0d]", lane);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      macro_name[SLICE_0 + slice] = $sformatf("accumulator slice %0d", slice);
+      macro_part[SLICE_0 + slice] = $sformatf("gen_slice[%0d]", slice);
+    end
+    gate_name[0] = "front";
+    gate_part[0] = "u_gate_front";
+    for (int lane = 0; lane < LANES; lane++) begin
+      gate_name[1 + lane] = $sformatf("lane %0d", lane);
+      gate_part[1 + lane] = $sformatf("u_gate_lane[%0d]", lane);
+    end
+    gate_name[LANES + 1] = "accumulator";
+    gate_part[LANES + 1] = "u_gate_accumulator";
+    gate_name[LANES + 2] = "peak";
+    gate_part[LANES + 2] = "u_gate_peak";
+  endfunction
 
   // Set at a clock edge of the pin, cleared by the checker half a cycle later
   bit read_seen [MACROS];
@@ -35,10 +72,10 @@ package activity_pkg;
   // The paths are matched by their parts, because the mutant runs simulate a flattened netlist
   // in which an instance path such as u_roots.u_memory.u_macro is one escaped name.
   function automatic int place_macro(input string path);
-    string parts [MACROS] = '{"u_ring", "u_bank_0", "u_bank_1", "u_roots", "gen_lane[0]", "gen_lane[1]", "gen_slice[0]",
-                              "gen_slice[1]", "gen_slice[2]"};
+    if (macro_part[RING] == "")
+      name_places();
     for (int i = 0; i < MACROS; i++)
-      if (holds(path, parts[i])) begin
+      if (holds(path, macro_part[i])) begin
         macro_places[i]++;
         return i;
       end
@@ -47,9 +84,10 @@ package activity_pkg;
   endfunction
 
   function automatic int place_gate(input string path);
-    string parts [GATES] = '{"u_gate_front", "u_gate_lane[0]", "u_gate_lane[1]", "u_gate_accumulator", "u_gate_peak"};
+    if (macro_part[RING] == "")
+      name_places();
     for (int i = 0; i < GATES; i++)
-      if (holds(path, parts[i])) begin
+      if (holds(path, gate_part[i])) begin
         gate_places[i]++;
         return i;
       end

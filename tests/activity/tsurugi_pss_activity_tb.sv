@@ -41,7 +41,7 @@ module tsurugi_pss_activity_tb;
   // Rule state
   bit armed;
   bit failed;
-  bit transpose_written [2][HISTORY];
+  bit transpose_written [LANES][HISTORY];
   bit window_on;
   int window_occasions;
   longint window_reads [MACROS];
@@ -90,28 +90,41 @@ module tsurugi_pss_activity_tb;
   endtask
 
   task automatic clear_transpose();
-    for (int lane = 0; lane < 2; lane++)
+    for (int lane = 0; lane < LANES; lane++)
       for (int i = 0; i < HISTORY; i++)
         transpose_written[lane][i] = 1'b0;
   endtask
 
+  // Slots of a block, and the transforms that a lane runs in them: at three lanes lane 2 is idle in
+  // slot 2. An occasion is four blocks, and each spectrum bank holds two of them.
+  localparam int BLOCK_SLOTS = (LANES == 3) ? 15 : 22;
+
+  function automatic longint lane_transforms(input int lane);
+    return (LANES == 3 && lane == 2) ? BLOCK_SLOTS - 1 : BLOCK_SLOTS;
+  endfunction
+
   function automatic longint expected_reads(input int macro, input int occasions);
-    case (macro)
-      RING: return 2048 * occasions;
-      BANK_0, BANK_1: return 11264 * occasions;
-      ROOTS, TRANSPOSE_0, TRANSPOSE_1: return 22528 * occasions;
-      default: return 3584 * occasions;
-    endcase
+    if (macro == RING)
+      return 2048 * occasions;
+    if (macro == BANK_0 || macro == BANK_1)
+      return 2 * 256 * BLOCK_SLOTS * occasions;
+    if (macro == ROOTS)
+      return 4 * 256 * BLOCK_SLOTS * occasions;
+    if (macro >= TRANSPOSE_0 && macro < SLICE_0)
+      return 4 * 256 * lane_transforms(macro - TRANSPOSE_0) * occasions;
+    return 3584 * occasions;
   endfunction
 
   function automatic longint expected_writes(input int macro, input int occasions);
-    case (macro)
-      RING: return 320 * occasions;
-      BANK_0, BANK_1: return 512 * occasions;
-      ROOTS: return 0;
-      TRANSPOSE_0, TRANSPOSE_1: return 22528 * occasions;
-      default: return 3584 * occasions;
-    endcase
+    if (macro == RING)
+      return 320 * occasions;
+    if (macro == BANK_0 || macro == BANK_1)
+      return 512 * occasions;
+    if (macro == ROOTS)
+      return 0;
+    if (macro >= TRANSPOSE_0 && macro < SLICE_0)
+      return 4 * 256 * lane_transforms(macro - TRANSPOSE_0) * occasions;
+    return 3584 * occasions;
   endfunction
 
   task automatic check_places();
@@ -131,7 +144,7 @@ module tsurugi_pss_activity_tb;
     int written_slot;
     slot = int'(edge_number % HISTORY);
     written_slot = int'((edge_number + HISTORY - TRANSPOSE_LAG) % HISTORY);
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (read_at[TRANSPOSE_0 + lane] && !transpose_written[lane][written_slot])
         breach($sformatf("the %s reads with no write 236 cycles before", macro_name[TRANSPOSE_0 + lane]));
       else if (!read_at[TRANSPOSE_0 + lane] && transpose_written[lane][written_slot])
