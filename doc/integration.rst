@@ -2,10 +2,11 @@ TSURUGI-PSS integration notes
 =============================
 
 TSURUGI-PSS is one flat ASAP7 hard macro with one clock, one supply and 153
-signal pins. Release 1.1 of the block is the layout of run fifth-pass, built
-by the flow of commit 6f41424 with the views of commit c5fa45a and released
-at commit 10ab126, where release run release-1.1 rebuilt it and signed it
-off. Its views are the abstract LEF, Liberty
+signal pins. Release 1.2 of the block is the layout of run fifth-pass, the
+same as release 1.1's, released at commit 653601c, where release run
+release-1.2 rebuilt it, signed it off and found its views equal to release
+1.1's. The three-lane derivative is not released and has views of its own
+to come. Its views are the abstract LEF, Liberty
 timing models at SS and FF, the Verilog netlist, SPEF, the GDS and the
 constraints of both modes. Figures on this page come from run fifth-pass
 unless they name another run, and those that rest on the SRAM macros'
@@ -587,7 +588,7 @@ the extraction or netlist script or a views SDC changes.
      - ``runs/NAME-placement.png``, ``runs/NAME-routing.png``
      - ``make picture PICTURE=runs/NAME``
    * - Release archive and the committed hand-off folder
-     - ``build/tsurugi_pss/release/tsurugi_pss-1.1.tar.gz``, and
+     - ``build/tsurugi_pss/release/tsurugi_pss-1.2.tar.gz``, and
        ``handoff/`` with the LEF, the four Liberty files and
        ``MANIFEST.rst``
      - ``make release RUN=NAME``

@@ -1,6 +1,70 @@
 TSURUGI-PSS release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the two-lane block of release 1.1, unchanged, with the flow
+that now also builds the three-lane derivative beside it. The layout is still
+that of run fifth-pass: the RTL (commit ``f52b0dc``), the outline, the pins,
+the macro placement and every stage's database are release 1.1's. The
+release commit is ``653601c``, and the release run release-1.2 rebuilt the
+block from a clean checkout of it with an empty build folder. There, ``make
+signoff SIGNOFF_ARGS=--record`` gave SIGNOFF PASS (29 passed) with every own
+check passing and wrote ``runs/signoff.csv`` unchanged, ``signoff run
+--release`` gave SIGNOFF PASS with nothing open (31 passed, among them lock,
+rebuilt, the six planted faults and the record; frozen, antenna and levels
+not applicable), and ``make release RUN=fifth-pass`` checked and
+packed the views. Every database from synthesis to the ECO is
+byte-identical to release 1.1's, and so are the ECO netlist and DEF and the
+views' LEF, Liberty files, netlists and strap list. The GDS and the SPEF
+differ only in their dates, and the views' SDC only in its date line.
+
+The derivative is not part of this release. Its first full pass and RTL
+freeze are recorded in run 3lane-first-pass and in the README, and it is not
+signed off.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these changes the block's layout or views. Each flow change that the
+block's stages read was checked by rebuilding the block's stages from it and
+comparing the databases with release 1.1's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect on the block
+   * - The lane count's default comes from ``TSURUGI_PSS_LANES`` (2 unless a
+       design description defines it)
+     - Synthesized netlist byte-identical (SHA-256 ``14d4fbb5e473...``)
+   * - ``make VARIANT=3lane`` and ``make TARGET-3lane`` build the derivative
+       with its own design description, flow settings, sign-off
+       configuration and build folder
+     - None; the block's targets and build folder are as before
+   * - Floorplan settings ``FLOORPLAN_DIE`` (a derivative's outline) and
+       ``FLOORPLAN_SHORT_ROW_UM`` (rows removed after ``tapcell``)
+     - Unset for the block; floorplan database byte-identical
+   * - ECO setting ``ECO_HOLD_MARGIN_PS`` (a hold margin to keep at FF)
+     - Unset for the block, which repairs hold as before; ECO database,
+       netlist and DEF byte-identical, SPEF and GDS equal apart from their
+       dates
+   * - Tree stage comment on where the root gates end
+     - Tree database byte-identical
+   * - The clock report gives each root gate's distance from the ``clk`` pin
+     - Report only (71.6 to 198.6 um; wake-up slacks unchanged)
+   * - The activity testbench takes the lane count from the same define and
+       counts macro accesses for two or three lanes
+     - Coverage 99.7% and 99.0%, mutants 28 of 30 and 19 of 20, as before
+       (after the release commit, in ``4a01ea0``)
+   * - The idle power check reads the design description and limits that
+       the Makefile names
+     - Same figures (1.95%, 5,633 cycles a block)
+   * - CI also synthesizes the derivative and runs its lock, design and
+       bench checks and ``signoff --early``
+     - None
+
 Release 1.1
 -----------
 

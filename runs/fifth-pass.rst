@@ -288,6 +288,40 @@ as in release 1.0. ``make release RUN=fifth-pass`` then passed the view
 check with every slack equal to sign-off's and wrote the archive and
 ``handoff/MANIFEST.rst``.
 
+Release run of release 1.2
+--------------------------
+
+Release 1.2 keeps this layout. Its release run (release-1.2) took a clean
+checkout of commit ``653601c``, whose flow also builds the three-lane
+derivative, into an empty build folder, and ran ``make cts``, ``make signoff
+SIGNOFF_ARGS=--record``, ``signoff run --release`` with the lock folder
+linked beside the checkout, and ``make release RUN=fifth-pass``, all at eight
+threads. It shared the machine with
+the derivative's runs and waited for memory between the tree stage and
+routing, so its times (3 hours 40 minutes from start to end) are not the
+block's.
+
+Every database from ``1_synth.v`` to ``7_eco.odb``, the ECO netlist and DEF,
+and the views' LEF, four Liberty files, netlists and strap list came out byte
+for byte equal to release 1.1's. The GDS and SPEF differ only in their
+dates. ``make signoff`` gave SIGNOFF PASS (29 passed), rewrote
+``runs/signoff.csv`` unchanged, and every own check passed with the figures
+above (port registers 14.4 ps at SS, idle power 1.95%, SLVT 7.76%, slots
+0.594 um, 8 chains flushed, 5,633 cycles a block). ``signoff run
+--release`` gave::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 1273 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tsurugi_pss: 31 passed; not applicable: frozen, antenna, levels
+
+with nothing open and the same mutant survivors (2, 6, 9, 21, 91, 92).
+``make release RUN=fifth-pass`` passed the view check with every slack equal
+to sign-off's and packed ``tsurugi_pss-1.2.tar.gz`` (45,326,702 bytes,
+SHA-256 ``f96298fd...``), which differs from release 1.1's archive in the
+dates of its GDS and SPEF and in its manifest.
+
 What was not run
 ----------------
 

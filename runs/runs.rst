@@ -8,8 +8,9 @@ with setup and hold from sign-off's timing of the final database; later rows
 are sign-off's timing of the ECO database. The area is that of the standard
 cells and macros, in um2 (for the synthesis rows, the cells' area in the
 synthesised netlist, 9,917 and 7,328 um2, plus the macros'). The record of
-each run is the file of its name in this folder, and that of release-1.1,
-the release run of run fifth-pass, is in the fifth-pass record. The rows
+each run is the file of its name in this folder, and those of release-1.1
+and release-1.2, the release runs of run fifth-pass, are in the fifth-pass
+record. The rows
 synth-3lane and 3lane-first-pass are of the three-lane derivative.
 
 ================= ======= ================== ======== ======== ========= ======== ======= ==================
@@ -25,6 +26,7 @@ third-pass        95d7177 ECO, sign-off      +3.1     0        +5.1      0      
 fourth-pass       988369c ECO, sign-off      +20.5    0        +1.6      0        0       20,761 with macros
 fifth-pass        6f41424 ECO, sign-off      +16.7    0        +0.2      0        0       20,762 with macros
 release-1.1       10ab126 release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
+release-1.2       653601c release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
 synth-3lane       3c67a74 synthesis, 3 lanes n/a      n/a      n/a       n/a      n/a     22,463 with macros
 3lane-first-pass  415f0dc ECO, sign-off      +11.6    0        -0.8      0        0       23,884 with macros
 ================= ======= ================== ======== ======== ========= ======== ======= ==================

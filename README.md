@@ -11,30 +11,30 @@ SRAM macros.
 
 ![Placement of run fifth-pass](runs/fifth-pass-placement.png)
 
-The block is **signed off** at its targets. **Release 1.1** is the layout of
-run fifth-pass, built by the flow of commit `6f41424` (views and release of
-`c5fa45a`) from RTL to the ECO database and GDS, and released at commit
-`10ab126`. The release run (release-1.1) rebuilt it from a clean checkout
-of that commit with an empty build folder: `make signoff
-SIGNOFF_ARGS=--record` gave `SIGNOFF PASS`, every own check of `make
-signoff` passed (scan flush, four-state reset, idle power and the sustained
-run, SLVT share, clock report bounds, final floorplan and slots), `signoff
-run --release` gave `SIGNOFF PASS` with nothing open (31
-checks, among them lock, rebuilt, the six planted faults and the record), and `make release` checked and
-packed the hand-off views. `signoff/pending` holds no row. The hand-off views
-are in `handoff/`, with `handoff/MANIFEST.rst` naming the archive, and the
-integration notes (`doc/integration.rst`) say how the chip level joins the
-block.
+The block is **signed off** at its targets. **Release 1.2** is the layout of
+run fifth-pass, the layout of release 1.1, unchanged, released at commit
+`653601c` with the flow that also builds the three-lane derivative beside
+it. The release run (release-1.2) rebuilt it from a clean checkout of that
+commit with an empty build folder: every database from synthesis to the ECO
+came out byte-identical to release 1.1's, `make signoff
+SIGNOFF_ARGS=--record` gave `SIGNOFF PASS` with every own check of `make
+signoff` passing (scan flush, four-state reset, idle power and the sustained
+run, SLVT share, clock report bounds, final floorplan and slots) and wrote
+`runs/signoff.csv` unchanged, `signoff run --release` gave `SIGNOFF PASS` with nothing open (31 checks, among them lock, rebuilt, the six planted faults and the record),
+and `make release` checked and packed the hand-off views, whose LEF, Liberty
+and netlists equal release 1.1's. No pending row concerns the block. The
+hand-off views are in `handoff/`, with `handoff/MANIFEST.rst` naming the
+archive, and the integration notes (`doc/integration.rst`) say how the chip
+level joins the block. `doc/release-notes.rst` lists what changed since
+release 1.1: the flow's settings and targets for the derivative, none of
+which reaches the block's layout.
 
-Release 1.1 fixes what a reading of the release 1.0 package as chip
-integration found (design review, hand-off review): the Liberty views now
-carry supply pins and the die's area, the archive carries each mode's
-constraints resolved to plain SDC and a netlist with supply ports, shift-mode
-views give `scan_en` its arcs, the M9 supply straps reach the north and south
-edges where the chip's M9 straps join them, and the flow's search for port
-registers takes every startpoint of every output, which brought
-`u_stream_in.ready_reg` from 41.0 ps early to within the others' spread.
-`doc/release-notes.rst` lists the changes with their figures before and after.
+Release 1.1 fixed what a reading of the release 1.0 package as chip
+integration found (design review, hand-off review): supply pins and the die's
+area in the Liberty views, each mode's constraints resolved to plain SDC, a
+netlist with supply ports, shift-mode views, M9 supply straps to the north and
+south edges, and a port register search that takes every startpoint of every
+output.
 
 **RTL.** The RTL was frozen at commit `10b7c59` and now stands at commit
 `f52b0dc`, whose one change registers the accumulator slice's offset field
@@ -42,7 +42,45 @@ select one-hot a stage ahead of the sum. The reason is in the place-trial
 and third-pass records: that path limited setup at SS in every pass, with
 about 270 ps of decode tree ahead of the 18-bit add. Latency and results are
 unchanged, and the bench, coverage and mutants were run again on it. The
-outline stays the one fixed at freeze.
+outline stays the one fixed at freeze. Release 1.2 adds the define
+`TSURUGI_PSS_LANES`, which gives the lane count's default (2) and which the
+derivative sets to 3; the block's synthesized netlist is byte-identical.
+
+## Three-lane derivative
+
+The three-lane derivative builds beside the block under its own name
+(`tsurugi_pss_3lane`), design description (`designs/tsurugi_pss_3lane.json`,
+which sets `TSURUGI_PSS_LANES` to 3), flow settings
+(`flow/tsurugi_pss_3lane.mk`), sign-off configuration
+(`signoff/tsurugi_pss_3lane.toml` with its locked limits) and build folder
+(`build/tsurugi_pss_3lane`). It is **not signed off**. It has had its first
+full pass (run 3lane-first-pass), and its RTL is frozen at the RTL of release
+1.1 with the lane count set to 3. The outline is fixed at 251.748 x
+179.820 um (45,269 um2, 1.400:1, 54.1% at the floorplan). Sign-off of the
+first pass is open on hold at FF, -0.8 ps on one scan path, and the own clock
+report misses its 30 ps bound on the port registers (31.9 ps). Both stand in
+`signoff/pending` and are left to the derivative's closure.
+
+| figure | limit | result | run |
+|---|---|---|---|
+| cells, area with macros | 150,000 cells | 74,151 cells, 22,463 um2 | synth-3lane |
+| throughput | 4,096 cycles per block | 3,841 | synth-3lane, 3lane-first-pass |
+| placement, setup at SS | within 5% (-47 ps) | +64.7 ps, no overflow | 3lane-first-pass |
+| setup at SS, extracted | 0 ps | +11.6 ps | 3lane-first-pass |
+| hold at FF, both modes | 0 ps | -0.8 ps, one scan path (open) | 3lane-first-pass |
+| port registers about the mean at SS | 30 ps (own), 47.2 ps (sign-off) | 31.9 ps in both (own bound missed, open) | 3lane-first-pass |
+| routing and DRC | no violation | 0 router violations; deck clean in 94 of 468 windows | 3lane-first-pass |
+| static IR drop | 3% | 1.42% (estimate) | 3lane-first-pass |
+| idle standard-cell power | 15% | 1.62% (estimate) | 3lane-first-pass |
+| SLVT share | 32% | 7.65% | 3lane-first-pass |
+| scan | eight chains, flushed | 8 chains of 1,370 and 1,371 flops | 3lane-first-pass |
+| sliced registers from their slots | 1 um | 0.702 um | 3lane-first-pass |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 99.0%; 28 of 30, 19 of 20 | 3lane-first-pass |
+
+CI runs the derivative's synthesis, its lock, design and bench checks, and
+`signoff --early` on its synthesized netlist. Its layout stages (about 100
+minutes at eight threads) and its whole sign-off run outside CI, with `make
+eco-3lane` and `make signoff-3lane`.
 
 ## Targets and results
 
@@ -96,7 +134,9 @@ signed off.
     make hold-report # hold buffers by endpoint class, at the tree stage and on the final layout
     make release-check      # the hand-off views read as the chip level reads them, against sign-off's slacks
     make release RUN=NAME   # checks the views, then the release archive under build/ and handoff/
-    make ci          # what CI runs: make test, the flow through placement, signoff --early, floorplan check
+    make ci          # what CI runs: make test, the flow through placement, signoff --early, floorplan check,
+                     # and the derivative's synthesis, bench and signoff --early
+    make eco-3lane   # any target with -3lane: the same for the three-lane derivative in build/tsurugi_pss_3lane
 
 `build/` is best made a link to a folder under `/var/cache`. Every stage
 reruns only when the content of its inputs changes.
@@ -106,12 +146,13 @@ reruns only when the content of its inputs changes.
 | folder | content |
 |---|---|
 | `doc/` | specification, interface, units, floorplan, verification plan, integration notes, design review |
+| `designs/` | the design description of the three-lane derivative (the block's is `design.json`) |
 | `rtl/` | SystemVerilog, one module per file, and `rtl/macros/` with our models of the four macro types |
 | `model/` | bit-exact Python model and the generator of `tests/cases` |
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | generated cases, unit tests of the lane, accumulator, peak unit and top, the activity testbench, bad inputs and planted faults of our own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `signoff/` | sign-off configuration, locked limits, pending list and our own checks |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the derivative's flow settings |
+| `signoff/` | sign-off configurations of the block and the derivative, their locked limits, the pending list and our own checks |
 | `runs/` | table of runs and a record of each run that decided something |
 | `handoff/` | LEF and the four Liberty views of the release and the manifest of its archive, written by `make release` |
