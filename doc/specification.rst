@@ -249,7 +249,9 @@ Sizes and schedule
 Size is set by ``LANES`` (3 planned, 2 allowed). The trial synthesis at the
 slow corner gave 74,104 cells at three lanes and 54,323 at two (run
 ``synth-lanes``), so the block is built with two lanes, the count nearest the
-estimate of 50,000 cells. Both schedules stay in the RTL. A slot is 256 cycles, one
+estimate of 50,000 cells. Both schedules stay in the RTL. The three-lane
+derivative sets ``TSURUGI_PSS_LANES`` to 3 and builds beside the block (run
+``synth-3lane``: 74,151 cells, 22,463 um2 with its ten macros). A slot is 256 cycles, one
 transform per lane. In a slot every active lane works on the same block and
 the same frequency offset, each lane on its own root and on either antenna,
 so one spectrum stream and one root stream feed all lanes.
