@@ -62,3 +62,7 @@ macro_mw.fakeregfile_128x64 = 1.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 4096
+
+[[goal]]
+figure = "die_area_um2"
+max = 45270
