@@ -26,11 +26,11 @@ THREADS ?= 8
 read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))'))
 # The lane count is the RTL's default (2) unless the design description defines TSURUGI_PSS_LANES.
 LANES ?= $(call read_design,dict(d.split("=", 1) for d in design.get("defines") or []).get("TSURUGI_PSS_LANES", 2))
-FLOORPLAN_DIE ?=
-FLOORPLAN_SHORT_ROW_UM ?=
-ECO_HOLD_MARGIN_PS ?=
+# A derivative's own stage settings (flow/NAME.mk); the block leaves them empty.
+FLOW_SETTINGS := FLOORPLAN_DIE FLOORPLAN_SHORT_ROW_UM ECO_HOLD_MARGIN_PS ECO_HOLD_SCAN ECO_HOLD_SETUP_MARGIN_PS ECO_PORT_SLEW_FIRST
+$(foreach setting,$(FLOW_SETTINGS),$(eval $(setting) ?=))
 SIGNOFF_LIMITS := signoff/$(NAME).limits.toml
-export FLOW_BUILD THREADS LANES DESIGN_JSON FLOORPLAN_DIE FLOORPLAN_SHORT_ROW_UM ECO_HOLD_MARGIN_PS SIGNOFF_LIMITS
+export FLOW_BUILD THREADS LANES DESIGN_JSON SIGNOFF_LIMITS $(FLOW_SETTINGS)
 RTL_FILES := $(call read_design," ".join(design["files"]))
 RTL_INCLUDES := $(call read_design," ".join(design["inc"] or []))
 CLOCK_PERIOD_PS := $(call read_design,round(design["clocks"][0]["period_ns"] * 1000))
@@ -70,7 +70,7 @@ synth: $(FLOW_BUILD)/1_synth.v
 # OpenROAD stages: name, checkpoint, previous checkpoint
 # A stage's settings, such as a derivative's outline, count with its inputs.
 floorplan_SETTINGS := $(FLOORPLAN_DIE) $(FLOORPLAN_SHORT_ROW_UM)
-eco_SETTINGS := $(ECO_HOLD_MARGIN_PS)
+eco_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SCAN) $(ECO_HOLD_SETUP_MARGIN_PS) $(ECO_PORT_SLEW_FIRST)
 
 define openroad_stage
 $(FLOW_BUILD)/$(basename $(2)).sha: $(FLOW_BUILD)/$(3) FORCE
@@ -192,16 +192,19 @@ ci-derivative: synth
 	signoff run signoff/$(NAME).toml --only lock,design,bench -j 4 --out $(SIGNOFF_BUILD)/ci_$(NAME)
 	signoff run signoff/$(NAME).toml --early $(FLOW_BUILD)/1_synth.v --out $(SIGNOFF_BUILD)/early_$(NAME)
 
+# A nested make for another design starts from none of this one's settings.
+WITHOUT_DESIGN_SETTINGS := env $(addprefix -u ,FLOW_BUILD LANES DESIGN_JSON SIGNOFF_LIMITS $(FLOW_SETTINGS))
+
 ci: test ci-place
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_BUILD)/early
 	python3 flow/scripts/check_floorplan.py
 	python3 flow/scripts/check_floorplan.py --self-test
 	python3 tests/cases/views/run_cases.py
-	env -u FLOW_BUILD -u LANES -u FLOORPLAN_DIE -u FLOORPLAN_SHORT_ROW_UM -u ECO_HOLD_MARGIN_PS -u DESIGN_JSON -u SIGNOFF_LIMITS $(MAKE) --no-print-directory VARIANT=3lane ci-derivative
+	$(WITHOUT_DESIGN_SETTINGS) $(MAKE) --no-print-directory VARIANT=3lane ci-derivative
 
 # make TARGET-3lane: TARGET for the three-lane derivative, in its own build folder
 %-3lane: FORCE
-	env -u FLOW_BUILD -u LANES -u FLOORPLAN_DIE -u FLOORPLAN_SHORT_ROW_UM -u ECO_HOLD_MARGIN_PS -u DESIGN_JSON -u SIGNOFF_LIMITS $(MAKE) --no-print-directory VARIANT=3lane $*
+	$(WITHOUT_DESIGN_SETTINGS) $(MAKE) --no-print-directory VARIANT=3lane $*
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -7,6 +7,7 @@ source flow/scripts/extract.tcl
 source flow/scripts/stream_gds.tcl
 source flow/scripts/netlist.tcl
 source flow/scripts/port_balance.tcl
+source flow/scripts/hold_endpoints.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set build $::env(FLOW_BUILD)
@@ -33,6 +34,14 @@ set port_pins [port_register_clock_pins]
 set early_ports [dict size [report_port_registers "ECO start, port registers" $port_pins]]
 set late_ports [late_port_registers $port_pins]
 
+# settings
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # Setup is repaired to a margin of 12 ps, so that a metal-only change later can't take the block past
 # the bound: on extracted wires the fourth pass's worst path (accumulator select to write data) met
 # setup by 0.0 ps.
@@ -41,10 +50,19 @@ set setup_margin 12
 # Hold is repaired to 5 ps on the round's own parasitics, which the block's sign-off saw as +0.2 ps. A
 # derivative can keep a margin at FF (ECO_HOLD_MARGIN_PS): the round then runs below that margin and
 # repairs to it plus the same 5 ps.
-set hold_margin 0
-if {[info exists ::env(ECO_HOLD_MARGIN_PS)] && $::env(ECO_HOLD_MARGIN_PS) ne ""} {
-  set hold_margin $::env(ECO_HOLD_MARGIN_PS)
-}
+set hold_margin [eco_setting ECO_HOLD_MARGIN_PS 0]
+
+# Sign-off times the scan inputs in both modes, and the functional constraints hide them behind
+# scan_en. A derivative's hold repair can leave scan_en free (ECO_HOLD_SCAN), as the tree and route
+# stages do: with it held, the derivative's first pass missed hold at FF on one SI pin by 0.8 ps.
+set hold_scan [eco_setting ECO_HOLD_SCAN 0]
+
+# The hold repair keeps this much setup slack at SS on the paths it buffers; the block's round keeps none.
+set hold_setup_margin [eco_setting ECO_HOLD_SETUP_MARGIN_PS 0]
+
+# The port balance runs before the trunk buffers for clock slew unless ECO_PORT_SLEW_FIRST is 1.
+set port_slew_first [eco_setting ECO_PORT_SLEW_FIRST 0]
+
 if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12 && $electrical == 0 && $early_ports == 0 && $late_ports == 0} {
   puts "ECO: no miss, the layout stays as it is"
 } else {
@@ -65,11 +83,6 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
   # The HB delay cells are freed for hold repair only, as in the tree stage.
   remove_fillers
   global_route -start_incremental
-  # port registers first, so that the repairs see their new clock arrival and the port budgets that follow
-  if {$early_ports || $late_ports} {
-    balance_port_registers 0
-    read_sdc $design_sdc
-  }
 
   # port registers at the far end of a trunk net
   # A late port register that the tree stage moved up to a trunk net shares it with the leaf buffers'
@@ -77,41 +90,72 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
   # Those of one net get a buffer of their own beside them, fed from the trunk buffer's input net, so
   # that it stands in for the trunk buffer's stage: fed from the trunk net itself, it put them 36.8 ps
   # late about the mean at SS.
-  set far {}
-  dict for {name pin} $port_pins {
-    if {[get_property $pin slew_max] > 45.0} {
-      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
-      dict lappend far [[$iterm getNet] getName] $pin
+  proc buffer_far_port_registers {port_pins} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set far {}
+    dict for {name pin} $port_pins {
+      if {[get_property $pin slew_max] > 45.0} {
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+        dict lappend far [[$iterm getNet] getName] $pin
+      }
     }
-  }
-  set added 0
-  dict for {net_name group} $far {
-    set xs {}
-    set ys {}
-    foreach pin $group {
-      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-      lappend xs [expr {[$box xMin] / double($dbu)}]
-      lappend ys [expr {[$box yMin] / double($dbu)}]
+    set added 0
+    dict for {net_name group} $far {
+      set xs {}
+      set ys {}
+      foreach pin $group {
+        set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+        lappend xs [expr {[$box xMin] / double($dbu)}]
+        lappend ys [expr {[$box yMin] / double($dbu)}]
+      }
+      set name port_clock_slew_$added
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $group \
+        -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+        -buffer_name $name -net_name ${name}_net
+      set new_net [[[sta::sta_to_db_inst [[lindex $group 0] instance]] findITerm CLK] getNet]
+      $new_net setSigType CLOCK
+      set trunk_input [[[[[$block findNet $net_name] getFirstOutput] getInst] findITerm A] getNet]
+      set buffer_input [[[$new_net getFirstOutput] getInst] findITerm A]
+      $buffer_input disconnect
+      $buffer_input connect $trunk_input
+      puts "Port registers: [llength $group] on $net_name buffered by [[[$new_net getFirstOutput] getInst] getName] for clock slew"
+      incr added
     }
-    set name port_clock_slew_$added
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $net_name] -load_pins $group \
-      -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
-      -buffer_name $name -net_name ${name}_net
-    set new_net [[[sta::sta_to_db_inst [[lindex $group 0] instance]] findITerm CLK] getNet]
-    $new_net setSigType CLOCK
-    set trunk_input [[[[[$block findNet $net_name] getFirstOutput] getInst] findITerm A] getNet]
-    set buffer_input [[[$new_net getFirstOutput] getInst] findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $trunk_input
-    puts "Port registers: [llength $group] on $net_name buffered by [[[$new_net getFirstOutput] getInst] getName] for clock slew"
-    incr added
+    report_port_registers "Port registers after the trunk moves" $port_pins
   }
-  report_port_registers "Port registers after the trunk moves" $port_pins
+
+  # The block balances the port registers first. A derivative can buffer the far ones first
+  # (ECO_PORT_SLEW_FIRST), so that the balance sees the arrival that those buffers give: after the
+  # balance, they left four port registers 40.3 ps early at SS in the derivative's first pass.
+  if {$port_slew_first} {
+    buffer_far_port_registers $port_pins
+    set early_ports [dict size [report_port_registers "Port registers, before the balance" $port_pins]]
+    set late_ports [late_port_registers $port_pins]
+  }
+
+  # port registers first, so that the repairs see their new clock arrival and the port budgets that follow
+  if {$early_ports || $late_ports} {
+    balance_port_registers 0
+    read_sdc $design_sdc
+  }
+
+  if {!$port_slew_first} {
+    buffer_far_port_registers $port_pins
+  }
+
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin [expr {$hold_margin + 5}]
+  if {$hold_scan} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -setup_margin $hold_setup_margin
+  write_hold_endpoints $build/reports/eco_hold_fast.tsv
+  if {$hold_scan} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   set_dont_use $hold_cells
 
   # legalization
