@@ -27,7 +27,8 @@ read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; d
 # The lane count is the RTL's default (2) unless the design description defines TSURUGI_PSS_LANES.
 LANES ?= $(call read_design,dict(d.split("=", 1) for d in design.get("defines") or []).get("TSURUGI_PSS_LANES", 2))
 # A derivative's own stage settings (flow/NAME.mk); the block leaves them empty.
-FLOW_SETTINGS := FLOORPLAN_DIE FLOORPLAN_SHORT_ROW_UM ECO_HOLD_MARGIN_PS ECO_HOLD_SCAN ECO_HOLD_SETUP_MARGIN_PS ECO_PORT_SLEW_FIRST
+FLOW_SETTINGS := FLOORPLAN_DIE FLOORPLAN_SHORT_ROW_UM ECO_HOLD_MARGIN_PS ECO_HOLD_SCAN ECO_HOLD_SETUP_MARGIN_PS ECO_PORT_SLEW_FIRST \
+  ECO_ROUNDS
 $(foreach setting,$(FLOW_SETTINGS),$(eval $(setting) ?=))
 SIGNOFF_LIMITS := signoff/$(NAME).limits.toml
 export FLOW_BUILD THREADS LANES DESIGN_JSON SIGNOFF_LIMITS $(FLOW_SETTINGS)
@@ -70,7 +71,11 @@ synth: $(FLOW_BUILD)/1_synth.v
 # OpenROAD stages: name, checkpoint, previous checkpoint
 # A stage's settings, such as a derivative's outline, count with its inputs.
 floorplan_SETTINGS := $(FLOORPLAN_DIE) $(FLOORPLAN_SHORT_ROW_UM)
-eco_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SCAN) $(ECO_HOLD_SETUP_MARGIN_PS) $(ECO_PORT_SLEW_FIRST)
+eco_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SCAN) $(ECO_HOLD_SETUP_MARGIN_PS) $(ECO_PORT_SLEW_FIRST) $(ECO_ROUNDS)
+
+# A second ECO round starts from the first one's database and extraction.
+eco_AFTER = $(if $(filter 2,$(ECO_ROUNDS)),ECO_ROUND=2 openroad -exit -no_init -no_splash -threads $(THREADS) \
+  -log $(FLOW_BUILD)/logs/eco_round2.log flow/scripts/eco.tcl)
 
 define openroad_stage
 $(FLOW_BUILD)/$(basename $(2)).sha: $(FLOW_BUILD)/$(3) FORCE
@@ -80,6 +85,7 @@ $(FLOW_BUILD)/$(2): $(FLOW_BUILD)/$(basename $(2)).sha
 	@mkdir -p $(FLOW_BUILD)/logs
 	@rm -f $$@
 	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_BUILD)/logs/$(1).log flow/scripts/$(1).tcl
+	$$($(1)_AFTER)
 	@test -f $$@ || { echo "flow/scripts/$(1).tcl wrote no $$@" >&2; exit 1; }
 
 $(1): $(FLOW_BUILD)/$(2)
@@ -94,7 +100,7 @@ $(eval $(call openroad_stage,route,5_route.odb,4_2_cts.odb))
 $(eval $(call openroad_stage,finish,6_final.odb,5_route.odb))
 $(eval $(call openroad_stage,eco,7_eco.odb,6_final.odb))
 
-.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-clock check-floorplan check-final-floorplan picture release hold-report
+.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-clock check-floorplan check-final-floorplan picture release hold-report hold-gap path-report
 
 scan: scan_stitch
 
@@ -174,6 +180,23 @@ hold-report: $(FLOW_BUILD)/4_2_cts.odb $(FLOW_BUILD)/7_eco.odb
 	  openroad -exit -no_init -no_splash -threads 4 -log $(OWN_REPORTS)/hold_buffers_cts.log flow/scripts/hold_report.tcl
 	HOLD_REPORT_DB=$(FLOW_BUILD)/7_eco.odb HOLD_REPORT_OUT=$(OWN_REPORTS)/hold_buffers_final.txt \
 	  openroad -exit -no_init -no_splash -threads 4 -log $(OWN_REPORTS)/hold_buffers_final.log flow/scripts/hold_report.tcl
+
+# Hold at FF of the ECO's own round and of the flow's extraction of the final layout, each against
+# sign-off's figures on its worst endpoints in both modes; run after make signoff.
+HOLD_GAP_SIGNOFF := $(foreach mode,func shift,$(SIGNOFF_BUILD)/$(NAME)/timing/$(mode)/FF/sta.tsv)
+hold-gap: $(FLOW_BUILD)/7_eco.odb
+	@mkdir -p $(OWN_REPORTS)
+	python3 flow/scripts/hold_gap.py $(FLOW_BUILD)/reports/eco_hold_fast.tsv $(HOLD_GAP_SIGNOFF) > $(OWN_REPORTS)/hold_gap_eco.txt
+	HOLD_GAP_DB=$(FLOW_BUILD)/7_eco.odb HOLD_GAP_OUT=$(OWN_REPORTS)/hold_layout_fast.tsv openroad -exit -no_init -no_splash \
+	  -threads 4 -log $(OWN_REPORTS)/hold_gap.log flow/scripts/hold_gap.tcl
+	python3 flow/scripts/hold_gap.py $(OWN_REPORTS)/hold_layout_fast.tsv $(HOLD_GAP_SIGNOFF) > $(OWN_REPORTS)/hold_gap_layout.txt
+	@tail -n 1 $(OWN_REPORTS)/hold_gap_eco.txt $(OWN_REPORTS)/hold_gap_layout.txt
+
+# Worst setup paths at SS on the final layout, with their cell and wire delay and length
+path-report: $(FLOW_BUILD)/7_eco.odb
+	@mkdir -p $(OWN_REPORTS)
+	PATH_REPORT_DB=$(FLOW_BUILD)/7_eco.odb PATH_REPORT_OUT=$(OWN_REPORTS)/setup_paths_ss.tsv openroad -exit -no_init \
+	  -no_splash -threads 4 -log $(OWN_REPORTS)/path_report.log flow/scripts/path_report.tcl
 
 include signoff/checks/checks.mk
 include flow/release.mk

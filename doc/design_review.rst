@@ -359,18 +359,17 @@ Three-lane floorplan review
 ---------------------------
 
 Before the derivative's first placement, its floorplan, pins, grid and clock
-plan were read against the requirements and the plan by an engineer who had
-no part in them, on its floorplan and grid databases (die 251.748 x
-179.820 um, ten macros, 74,151 cells). The cases worked were the channel
-widths against the ten macros' signal pins, the spectrum stream to three
-lanes at different bin offsets, the three lanes' magnitudes into the
-accumulator slices, the port registers, static drop with 2 mW for each
-256x256 macro and 1 mW for each other macro, and the clock tree across the
-larger die. None of them showed a timing, channel or drop miss. The
-estimates were a third of a period or more of margin on the spectrum and
-root paths into the lowest lane, the slice channel at about 58% of its
-vertical tracks, and a drop of about 1.7% against 3%. The three findings
-follow.
+plan were read against the requirements and the plan on its floorplan and
+grid databases (die 251.748 x 179.820 um, ten macros, 74,151 cells). The
+cases worked were the channel widths against the ten macros' signal pins,
+the spectrum stream to three lanes at different bin offsets, the three
+lanes' magnitudes into the accumulator slices, the port registers, static
+drop with 2 mW for each 256x256 macro and 1 mW for each other macro, and the
+clock tree across the larger die. None of them showed a timing, channel or
+drop miss. The estimates were a third of a period or more of margin on the
+spectrum and root paths into the lowest lane, the slice channel at about 58%
+of its vertical tracks, and a drop of about 1.7% against 3%. The three
+findings follow.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +380,7 @@ follow.
      - Severity
      - Fix
      - Covered by
-   * - TR-1
+   * - LR-1
      - ``tapcell`` cuts the rows again with a halo of its own and left four
        rows of 4.32 um (x 58.37 to 62.69 um, y 99.90 to 100.98 um) in the
        pocket under the root buffer. The grid drew a VDD stub of M9,
@@ -393,7 +392,7 @@ follow.
        (it has three such rows and no stub).
      - Run 3lane-first-pass (4 rows removed, no M9 shape shorter than the
        die)
-   * - TR-2
+   * - LR-2
      - The plan puts the root clock gates beside the ``clk`` pin, and the
        tree stage moves them there, but the tree builder then moves each to
        the middle of its branch. In the block's tree database the
@@ -407,7 +406,7 @@ follow.
      - Clock report of run 3lane-first-pass (gates 73.6 to 227.2 um from
        the pin, every wake-up path +126.4 ps or more at SS; the block's
        report gives 71.6 to 198.6 um and +238.5 ps)
-   * - TR-3
+   * - LR-3
      - The plan gives the grid's straps on M8 and M9 and an outline of about
        227 x 162 um from 7,000 to 7,500 um2 of cells. The grid has no M8
        strap, and the derivative's netlist has 10,742 um2 of cells.

@@ -1,6 +1,11 @@
 # ECO round on the final layout for the last setup, hold and electrical misses
 
-set checkpoint 6_final.odb
+# A second round (ECO_ROUND 2) starts from the first one's database and extraction.
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
+  set eco_round $::env(ECO_ROUND)
+}
+set checkpoint [expr {$eco_round == 1 ? "6_final.odb" : "7_eco.odb"}]
 source flow/scripts/platform.tcl
 source flow/scripts/timing_summary.tcl
 source flow/scripts/extract.tcl
@@ -17,15 +22,34 @@ file mkdir $build/reports
 # The final stage's extraction of this same layout, so that the stage rebuilds from committed files
 # alone. The kit has one set of extraction rules, so both corners read the same SPEF.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_final.spef
+  read_spef -corner $corner $build/[file rootname $checkpoint].spef
 }
 set ::clock_tree_built 1
 read_sdc $design_sdc
 report_slack_summary "ECO start"
 
+# settings
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Sign-off times the scan inputs in both modes, and the functional constraints hide them behind
+# scan_en. A derivative's hold repair can leave scan_en free (ECO_HOLD_SCAN), as the tree and route
+# stages do: with it held, the derivative's first pass missed hold at FF on one SI pin by 0.8 ps.
+set hold_scan [eco_setting ECO_HOLD_SCAN 0]
+
 # misses
 set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
+if {$hold_scan} {
+  unset_case_analysis [get_ports scan_en]
+}
 set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+if {$hold_scan} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # The fanout count is left out: sta::max_fanout_violation_count stops this OpenROAD with a segmentation
 # fault on this layout. Fanout stays with sign-off's electrical check.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -34,12 +58,11 @@ set port_pins [port_register_clock_pins]
 set early_ports [dict size [report_port_registers "ECO start, port registers" $port_pins]]
 set late_ports [late_port_registers $port_pins]
 
-# settings
-proc eco_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
+# The first round balances the port registers. A second one leaves them as they are, since its new
+# clock buffers would again be timed without wires.
+if {$eco_round > 1} {
+  set early_ports 0
+  set late_ports 0
 }
 
 # Setup is repaired to a margin of 12 ps, so that a metal-only change later can't take the block past
@@ -52,10 +75,11 @@ set setup_margin 12
 # repairs to it plus the same 5 ps.
 set hold_margin [eco_setting ECO_HOLD_MARGIN_PS 0]
 
-# Sign-off times the scan inputs in both modes, and the functional constraints hide them behind
-# scan_en. A derivative's hold repair can leave scan_en free (ECO_HOLD_SCAN), as the tree and route
-# stages do: with it held, the derivative's first pass missed hold at FF on one SI pin by 0.8 ps.
-set hold_scan [eco_setting ECO_HOLD_SCAN 0]
+# A second round times the first one's extracted wires, so only its own new cells are timed without
+# wires. It runs where hold is under the 5 ps that sign-off must keep at FF, and repairs to 10 ps.
+if {$eco_round > 1} {
+  set hold_margin 5
+}
 
 # The hold repair keeps this much setup slack at SS on the paths it buffers; the block's round keeps none.
 set hold_setup_margin [eco_setting ECO_HOLD_SETUP_MARGIN_PS 0]
@@ -152,7 +176,7 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
     unset_case_analysis [get_ports scan_en]
   }
   repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -setup_margin $hold_setup_margin
-  write_hold_endpoints $build/reports/eco_hold_fast.tsv
+  write_hold_endpoints $build/reports/eco_round${eco_round}_hold_fast.tsv
   if {$hold_scan} {
     set_case_analysis 0 [get_ports scan_en]
   }
@@ -262,7 +286,7 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
   # Its message names the pin only in the log: that pin's cell then loses the wires of all its nets, and
   # the router starts again, up to five times; after that, or without a pin, every signal and clock net
   # loses its wires and keeps its guides.
-  set log_file [file join $build logs eco.log]
+  set log_file [file join $build logs [expr {$eco_round == 1 ? "eco.log" : "eco_round$eco_round.log"}]]
   set attempt 0
   while {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
     incr attempt
