@@ -181,16 +181,19 @@ hold-report: $(FLOW_BUILD)/4_2_cts.odb $(FLOW_BUILD)/7_eco.odb
 	HOLD_REPORT_DB=$(FLOW_BUILD)/7_eco.odb HOLD_REPORT_OUT=$(OWN_REPORTS)/hold_buffers_final.txt \
 	  openroad -exit -no_init -no_splash -threads 4 -log $(OWN_REPORTS)/hold_buffers_final.log flow/scripts/hold_report.tcl
 
-# Hold at FF of the ECO's own round and of the flow's extraction of the final layout, each against
-# sign-off's figures on its worst endpoints in both modes; run after make signoff.
+# Hold at FF of each ECO round's own timing and of the flow's extraction of the final layout, each
+# against sign-off's figures on its worst endpoints in both modes; run after make signoff.
 HOLD_GAP_SIGNOFF := $(foreach mode,func shift,$(SIGNOFF_BUILD)/$(NAME)/timing/$(mode)/FF/sta.tsv)
 hold-gap: $(FLOW_BUILD)/7_eco.odb
 	@mkdir -p $(OWN_REPORTS)
-	python3 flow/scripts/hold_gap.py $(FLOW_BUILD)/reports/eco_hold_fast.tsv $(HOLD_GAP_SIGNOFF) > $(OWN_REPORTS)/hold_gap_eco.txt
+	for round in 1 $(if $(filter 2,$(ECO_ROUNDS)),2); do \
+	  python3 flow/scripts/hold_gap.py $(FLOW_BUILD)/reports/eco_round$${round}_hold_fast.tsv $(HOLD_GAP_SIGNOFF) \
+	    > $(OWN_REPORTS)/hold_gap_eco_round$$round.txt; \
+	done
 	HOLD_GAP_DB=$(FLOW_BUILD)/7_eco.odb HOLD_GAP_OUT=$(OWN_REPORTS)/hold_layout_fast.tsv openroad -exit -no_init -no_splash \
 	  -threads 4 -log $(OWN_REPORTS)/hold_gap.log flow/scripts/hold_gap.tcl
 	python3 flow/scripts/hold_gap.py $(OWN_REPORTS)/hold_layout_fast.tsv $(HOLD_GAP_SIGNOFF) > $(OWN_REPORTS)/hold_gap_layout.txt
-	@tail -n 1 $(OWN_REPORTS)/hold_gap_eco.txt $(OWN_REPORTS)/hold_gap_layout.txt
+	@tail -n 1 $(OWN_REPORTS)/hold_gap_eco_round*.txt $(OWN_REPORTS)/hold_gap_layout.txt
 
 # Worst setup paths at SS on the final layout, with their cell and wire delay and length
 path-report: $(FLOW_BUILD)/7_eco.odb
