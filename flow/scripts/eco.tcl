@@ -58,13 +58,6 @@ set port_pins [port_register_clock_pins]
 set early_ports [dict size [report_port_registers "ECO start, port registers" $port_pins]]
 set late_ports [late_port_registers $port_pins]
 
-# The first round balances the port registers. A second one leaves them as they are, since its new
-# clock buffers would again be timed without wires.
-if {$eco_round > 1} {
-  set early_ports 0
-  set late_ports 0
-}
-
 # Setup is repaired to a margin of 12 ps, so that a metal-only change later can't take the block past
 # the bound: on extracted wires the fourth pass's worst path (accumulator select to write data) met
 # setup by 0.0 ps.
@@ -75,8 +68,11 @@ set setup_margin 12
 # repairs to it plus the same 5 ps.
 set hold_margin [eco_setting ECO_HOLD_MARGIN_PS 0]
 
-# A second round times the first one's extracted wires, so only its own new cells are timed without
-# wires. It runs where hold is under the 5 ps that sign-off must keep at FF, and repairs to 10 ps.
+# A second round times the first one's extracted wires, so only its own changes are timed without
+# wires. It balances the port registers again and repairs hold where it is under the 5 ps that
+# sign-off must keep at FF, to 10 ps. On the extracted wires of the derivative's first round, the port
+# registers spread from -11.6 to +40.3 ps about the mean at SS, where that round's own timing had
+# left them within -10.4 and +20.2 ps (run 3lane-closure).
 if {$eco_round > 1} {
   set hold_margin 5
 }
