@@ -32,10 +32,11 @@ $(RELEASE_SEQ_DIR)/%.lib: flow/scripts/clock_gate_liberty.py
 RESOLVED_DIR := $(RELEASE_DIR)/constraints
 RESOLVED := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(RESOLVED_DIR)/$(DESIGN).$(mode).$(corner).sdc))
 
-$(RESOLVED_DIR)/$(DESIGN).%.sdc: $(VIEW_SOURCE) $(VIEWS)/$(DESIGN)_ss.lib $(CONSTRAINTS) flow/scripts/resolve_constraints.tcl $(RELEASE_SEQ)
+$(RESOLVED_DIR)/$(DESIGN).%.sdc: $(VIEW_SOURCE) $(VIEWS)/$(DESIGN)_ss.lib $(CONSTRAINTS) flow/scripts/resolve_constraints.tcl \
+  flow/scripts/sdc_order.py $(RELEASE_SEQ)
 	@mkdir -p $(@D) $(FLOW_BUILD)/logs
 	RESOLVE_MODE=$(basename $*) RESOLVE_CORNER=$$(echo $(subst .,,$(suffix $*)) | tr a-z A-Z) RESOLVE_DB=$(VIEW_SOURCE) \
-	  RESOLVE_SPEF=$(VIEWS)/$(DESIGN)_slow.spef RESOLVE_OUT=$@ \
+	  RESOLVE_SPEF=$(VIEWS)/$(DESIGN)_slow.spef RESOLVE_NAME=$(DESIGN) RESOLVE_OUT=$@ \
 	  openroad -exit -no_init -no_splash -threads $(RELEASE_THREADS) -log $(FLOW_BUILD)/logs/resolve_$*.log \
 	  flow/scripts/resolve_constraints.tcl
 	@test -f $@ || { echo "flow/scripts/resolve_constraints.tcl wrote no $@" >&2; exit 1; }

@@ -35,7 +35,11 @@ read_sdc constraints/tsurugi_pss.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # resolved file
+# write_sdc lists some constraints, such as the SRAM derates, in a different order from one session to the
+# next, so the file is put in a fixed order and the archive of one layout comes out the same every time.
+# Its current_design names the design as it is handed off.
 write_sdc -no_timestamp $resolved.partial
+puts [exec python3 flow/scripts/sdc_order.py $resolved.partial --design $::env(RESOLVE_NAME)]
 set file [open $resolved.partial r]
 set text [read $file]
 close $file

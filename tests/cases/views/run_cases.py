@@ -43,7 +43,14 @@ CASES_RUN = [
     ("LEF without pin clearance", "lef_supply_access.py", "block_edge_straps.lef",
      ["--shapes", "block_straps_shapes.txt", "--straps", "straps.txt", "--clearance", "M9=0.04"], False,
      "no clearance given"),
+    ("SDC order good", "sdc_order.py", "block_written.sdc", ["--design", "block_3lane"], True, ""),
+    ("SDC order with a Tcl variable", "sdc_order.py", "block_variable.sdc", [], False, "no constraint whose place"),
+    ("SDC order of an open statement", "sdc_order.py", "block_open_statement.sdc", [], False, "ends inside a statement"),
 ]
+
+# The same constraints in two orders, as write_sdc gives them in two sessions, must come out as one file
+# that names the design given.
+ORDERS = ["block_written.sdc", "block_written_reordered.sdc"]
 
 
 def main():
@@ -65,9 +72,23 @@ def main():
         print(f"{'ok  ' if ok else 'MISS'} {name}: exit {result.returncode}, {last}", flush=True)
         if not ok:
             misses.append(name)
+
+    with tempfile.TemporaryDirectory() as folder:
+        work = Path(folder)
+        texts = []
+        for case in ORDERS:
+            shutil.copy(CASES / case, work / case)
+            result = subprocess.run([sys.executable, str(SCRIPTS / "sdc_order.py"), case, "--design", "block_3lane"],
+                                    cwd=work, capture_output=True, text=True)
+            texts.append((work / case).read_text() if result.returncode == 0 else None)
+    same = texts[0] is not None and texts[0] == texts[1] and "\ncurrent_design block_3lane\n" in texts[0]
+    print(f"{'ok  ' if same else 'MISS'} SDC order of two sessions: {'one file' if same else 'differ'}", flush=True)
+    if not same:
+        misses.append("SDC order of two sessions")
+
     if misses:
         sys.exit(f"run_cases.py: {len(misses)} cases missed: {', '.join(misses)}")
-    print(f"run_cases.py: {len(CASES_RUN)} cases as expected")
+    print(f"run_cases.py: {len(CASES_RUN) + 1} cases as expected")
 
 
 if __name__ == "__main__":
