@@ -115,32 +115,33 @@ VIEWS := $(FLOW_BUILD)/views
 VIEW_SOURCE := $(FLOW_BUILD)/7_eco.odb
 VIEW_SCRIPTS := flow/scripts/views.tcl flow/scripts/views_physical.tcl flow/scripts/extract.tcl \
   flow/scripts/netlist.tcl flow/scripts/liberty_supply.py flow/scripts/lef_supply_access.py \
-  flow/scripts/check_supply_netlist.py constraints/tsurugi_pss.views.sdc constraints/tsurugi_pss.views_shift.sdc
+  flow/scripts/check_supply_netlist.py flow/scripts/view_cell.py constraints/tsurugi_pss.views.sdc \
+  constraints/tsurugi_pss.views_shift.sdc
 
 $(VIEWS)/views.sha: $(VIEW_SOURCE) $(FLOW_BUILD)/7_eco.gds FORCE
-	$(call stamp,$(VIEW_SCRIPTS) $(VIEW_SOURCE),)
+	$(call stamp,$(VIEW_SCRIPTS) $(VIEW_SOURCE),$(NAME) $(HANDOFF_VIEWS))
 
 # view file, mode, corner
 define view_session
 $(1): $(VIEWS)/views.sha $(4)
 	@mkdir -p $(FLOW_BUILD)/logs
-	VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SOURCE=$(VIEW_SOURCE) TMPDIR=/tmp openroad -exit -no_init -no_splash \
-	  -threads $(THREADS) -log $(FLOW_BUILD)/logs/views_$(2)_$(3).log flow/scripts/views.tcl
+	VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_NAME=$(NAME) VIEW_HANDOFF=$$(HANDOFF_VIEWS) \
+	  TMPDIR=/tmp openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_BUILD)/logs/views_$(2)_$(3).log \
+	  flow/scripts/views.tcl
 	@test -f $$@ || { echo "flow/scripts/views.tcl wrote no $$@" >&2; exit 1; }
 endef
-$(eval $(call view_session,$(VIEWS)/$(DESIGN)_ss.lib,func,slow,))
-$(eval $(call view_session,$(VIEWS)/$(DESIGN)_ff.lib,func,fast,))
-$(eval $(call view_session,$(VIEWS)/$(DESIGN)_shift_ss.lib,shift,slow,$(VIEWS)/$(DESIGN)_ss.lib))
-$(eval $(call view_session,$(VIEWS)/$(DESIGN)_shift_ff.lib,shift,fast,$(VIEWS)/$(DESIGN)_ff.lib))
+$(eval $(call view_session,$(VIEWS)/$(NAME)_ss.lib,func,slow,))
+$(eval $(call view_session,$(VIEWS)/$(NAME)_ff.lib,func,fast,))
+$(eval $(call view_session,$(VIEWS)/$(NAME)_shift_ss.lib,shift,slow,$(VIEWS)/$(NAME)_ss.lib))
+$(eval $(call view_session,$(VIEWS)/$(NAME)_shift_ff.lib,shift,fast,$(VIEWS)/$(NAME)_ff.lib))
 
-views: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEWS)/$(DESIGN)_shift_ss.lib $(VIEWS)/$(DESIGN)_shift_ff.lib
+views: $(VIEWS)/$(NAME)_ss.lib $(VIEWS)/$(NAME)_ff.lib $(VIEWS)/$(NAME)_shift_ss.lib $(VIEWS)/$(NAME)_shift_ff.lib
 
 # Sign-off of the final layout
 # signoff judges every group in both modes at both corners; then the checks of our own run, each to the
 # end, and the target fails if signoff failed or any own check missed.
 OWN_REPORTS := $(FLOW_BUILD)/reports/own
-# A derivative has no hand-off views until its release.
-signoff: $(FLOW_BUILD)/7_eco.gds $(if $(VARIANT),,views)
+signoff: $(FLOW_BUILD)/7_eco.gds views
 	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/failed
 	signoff run signoff/$(NAME).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_BUILD)/$(NAME) || echo signoff >> $(OWN_REPORTS)/failed
 	$(MAKE) --no-print-directory -k own-checks || echo own-checks >> $(OWN_REPORTS)/failed

@@ -84,13 +84,15 @@ names = [
 reason = "the zero fields of a report beat (bits 31:18, 47:41, 51 and 63:54), as the specification's Report section gives them"
 
 # Committed hand-off views, refreshed by make release, against the views built from the final layout
+# The derivative's views in handoff/tsurugi_pss_3lane/ start with the same name, so these patterns name
+# the block's files alone.
 [[rebuilt]]
-committed = "handoff/*.lef"
-built = "build/tsurugi_pss/views/*.lef"
+committed = "handoff/tsurugi_pss.lef"
+built = "build/tsurugi_pss/views/tsurugi_pss.lef"
 
 [[rebuilt]]
-committed = "handoff/*.lib"
-built = "build/tsurugi_pss/views/*.lib"
+committed = "handoff/tsurugi_pss_[fs]*.lib"
+built = "build/tsurugi_pss/views/tsurugi_pss_[fs]*.lib"
 
 # Planted faults of the own checks
 # Each plants one bad input in signoff's copy of the project and its build, and the own check must

@@ -1,5 +1,4 @@
 # The three-lane derivative of the block, beside it under its own name, design description and build folder.
-# It has no hand-off views yet, so nothing is compared with committed ones.
 include = "signoff/tsurugi_pss_3lane.limits.toml"
 design = "designs/tsurugi_pss_3lane.json"
 patience = 4
@@ -12,6 +11,15 @@ final = "7_eco"
 synth = "build/tsurugi_pss_3lane/1_synth.v"
 odb = "build/tsurugi_pss_3lane/$final.odb"
 gds = "build/tsurugi_pss_3lane/$final.gds"
+
+# Committed hand-off views, refreshed by make release, against the views built from the final layout
+[[rebuilt]]
+committed = "handoff/tsurugi_pss_3lane/*.lef"
+built = "build/tsurugi_pss_3lane/views/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tsurugi_pss_3lane/*.lib"
+built = "build/tsurugi_pss_3lane/views/*.lib"
 
 # Macro views from the kit, models of our own
 [[macro]]

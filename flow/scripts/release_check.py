@@ -12,13 +12,18 @@ import subprocess
 import sys
 from pathlib import Path
 
-DESIGN = "tsurugi_pss"
 MODES = ["func", "shift"]
 CORNERS = ["SS", "TT", "FF"]
-LIBERTY_VIEWS = [f"{DESIGN}_ss.lib", f"{DESIGN}_ff.lib", f"{DESIGN}_shift_ss.lib", f"{DESIGN}_shift_ff.lib"]
 SLACK_TOLERANCE_PS = 1.0
 SCRIPTS = Path(__file__).resolve().parent
 MARK = "release: "
+
+sys.path.insert(0, str(SCRIPTS))
+import view_cell  # noqa: E402
+
+
+def liberty_views(name):
+    return [f"{name}_ss.lib", f"{name}_ff.lib", f"{name}_shift_ss.lib", f"{name}_shift_ff.lib"]
 
 
 class Failed(Exception):
@@ -63,7 +68,7 @@ def marked(lines, allowed, log):
 
 
 # Liberty views
-def check_liberty(path, logs):
+def check_liberty(path, name, logs):
     log = logs / f"liberty_{path.name}.log"
     lines = session(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPTS / "release_liberty.tcl")],
                     {"CHECK_LIBERTY": str(path)}, log, 120)
@@ -72,8 +77,8 @@ def check_liberty(path, logs):
     libraries = [words[1] for words in found if words[0] == "library"]
     cells = [words[1] for words in found if words[0] == "cell"]
     pins = {words[1]: words[2] for words in found if words[0] == "pin"}
-    if len(libraries) != 1 or cells != [DESIGN]:
-        raise Failed(f"{path.name} holds libraries {libraries} and cells {cells}, not one library with {DESIGN}")
+    if len(libraries) != 1 or cells != [name]:
+        raise Failed(f"{path.name} holds libraries {libraries} and cells {cells}, not one library with {name}")
     odd = sorted(f"{pin} ({direction})" for pin, direction in pins.items()
                  if direction not in {"input", "output", "bidirect", "power", "ground"})
     if odd:
@@ -82,10 +87,11 @@ def check_liberty(path, logs):
 
 
 # LEF and supply netlist
-def check_layout(lef, supply, logs, threads):
+def check_layout(lef, supply, name, logs, threads):
     log = logs / "layout.log"
     lines = session(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(threads),
-                     str(SCRIPTS / "release_layout.tcl")], {"CHECK_LEF": str(lef), "CHECK_SUPPLY": str(supply)}, log, 900)
+                     str(SCRIPTS / "release_layout.tcl")],
+                    {"CHECK_LEF": str(lef), "CHECK_SUPPLY": str(supply), "CHECK_DESIGN": name}, log, 900)
 
     # The session reads LEF alone, so OpenROAD notes each master without a Liberty cell.
     def allowed(line):
@@ -97,8 +103,8 @@ def check_layout(lef, supply, logs, threads):
     macro = [words[1:] for words in found if words[0] == "macro"]
     unsupplied = [int(words[1]) for words in found if words[0] == "unsupplied"]
     instances = [int(words[1]) for words in found if words[0] == "instances"]
-    if macro != [[DESIGN, "BLOCK"]]:
-        raise Failed(f"{lef.name} gives macro {macro}, not one BLOCK {DESIGN}")
+    if macro != [[name, "BLOCK"]]:
+        raise Failed(f"{lef.name} gives macro {macro}, not one BLOCK {name}")
     if len(unsupplied) != 1 or len(instances) != 1:
         raise Failed(f"no supply count or instance count in {log}")
     for name in ["VDD", "VSS"]:
@@ -117,8 +123,8 @@ SDC_COMMAND = re.compile(r"(set|current_design|create_clock|create_generated_clo
 SDC_QUERY = re.compile(r"(get_\w+|all_\w+|expr)$")
 
 
-def check_constraints(path):
-    """A file that an integrator's tool can read alone: SDC commands only, no file named."""
+def check_constraints(path, name):
+    """A file that an integrator's tool can read alone: SDC commands only, no file named, no other design."""
     text = Path(path).read_text().replace("\\\n", " ")
     for number, line in enumerate(text.splitlines(), 1):
         words = line.split()
@@ -126,6 +132,8 @@ def check_constraints(path):
             continue
         if not SDC_COMMAND.match(words[0]):
             raise Failed(f"{Path(path).name} line {number} runs {words[0]}, which is no SDC command")
+        if words[0] == "current_design" and words[1:] != [name]:
+            raise Failed(f"{Path(path).name} line {number} sets current_design {' '.join(words[1:])}, not {name}")
         for query in re.findall(r"\[\s*([^\s\]]+)", re.sub(r"\{[^{}]*\}", "{}", line)):
             if not SDC_QUERY.match(query):
                 raise Failed(f"{Path(path).name} line {number} runs {query}, which is no SDC query")
@@ -136,7 +144,7 @@ def check_constraints(path):
 
 
 # timing
-def signoff_figures(report, gds):
+def signoff_figures(report, layout):
     try:
         data = json.loads(Path(report).read_text())
     except (OSError, ValueError) as error:
@@ -144,16 +152,35 @@ def signoff_figures(report, gds):
     if data.get("verdict") != "PASS":
         raise Failed(f"sign-off report {report} has verdict {data.get('verdict')}")
     layouts = [sha for name, sha in data.get("inputs", {}).items() if name.endswith("/7_eco.gds")]
-    if layouts != [digest(gds)]:
-        raise Failed(f"sign-off report {report} is of another layout than {gds.name}")
+    if layouts != [digest(layout)]:
+        raise Failed(f"sign-off report {report} is of another layout than {layout}")
     return data.get("figures", {})
 
 
-def check_timing(mode, corner, netlist, spef, sdc, figures, logs, threads):
+# layout copy
+def check_gds(gds, layout, name):
+    """The view is the layout's stream byte for byte but for the name of its top cell, which is the design's."""
+    missing = [str(path) for path in (gds, layout) if not path.is_file()]
+    if missing:
+        raise Failed("missing " + ", ".join(missing))
+    data = layout.read_bytes()
+    try:
+        tops = view_cell.gds_tops(data)
+        if len(tops) != 1:
+            raise Failed(f"{layout} has the top cells {tops}, not one")
+        expected = view_cell.rename_gds(data, tops[0], name)
+    except view_cell.Refused as refusal:
+        raise Failed(f"{layout}: {refusal}")
+    if hashlib.sha256(expected).hexdigest() != digest(gds):
+        raise Failed(f"{gds.name} is not the stream of {layout} with its top cell {tops[0]} named {name}")
+    return {"file": gds.name, "top": name}
+
+
+def check_timing(mode, corner, netlist, spef, sdc, name, figures, logs, threads):
     log = logs / f"timing_{mode}_{corner}.log"
     lines = session(["sta", "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(SCRIPTS / "release_timing.tcl")],
-                    {"CHECK_CORNER": corner, "CHECK_NETLIST": str(netlist), "CHECK_SPEF": str(spef), "CHECK_SDC": str(sdc)},
-                    log, 1800)
+                    {"CHECK_CORNER": corner, "CHECK_NETLIST": str(netlist), "CHECK_SPEF": str(spef), "CHECK_SDC": str(sdc),
+                     "CHECK_DESIGN": name}, log, 1800)
     found = marked(lines, lambda line: False, log)
     unconstrained = [" ".join(words[1:]) for words in found if words[0] == "unconstrained"]
     bounded = [words[2] for words in found if words[0] == "bounded"]
@@ -182,24 +209,25 @@ def check_timing(mode, corner, netlist, spef, sdc, figures, logs, threads):
 
 # whole set of views
 def check_views(args):
-    views, resolved, logs = args.views, args.constraints, args.logs
+    views, resolved, logs, name = args.views, args.constraints, args.logs, args.name
     logs.mkdir(parents=True, exist_ok=True)
-    netlist, spef, gds = views / f"{DESIGN}.v", views / f"{DESIGN}_slow.spef", views / f"{DESIGN}.gds"
-    sdc_files = {(mode, corner): resolved / f"{DESIGN}.{mode}.{corner.lower()}.sdc" for mode in MODES for corner in CORNERS}
-    checked = [views / name for name in LIBERTY_VIEWS] + [views / f"{DESIGN}.lef", views / f"{DESIGN}_supply.v",
-                                                           netlist, spef, gds] + list(sdc_files.values()) + args.plain_sdc
-    missing = [str(path) for path in checked if not path.is_file()]
+    netlist, spef, gds = views / f"{name}.v", views / f"{name}_slow.spef", views / f"{name}.gds"
+    sdc_files = {(mode, corner): resolved / f"{name}.{mode}.{corner.lower()}.sdc" for mode in MODES for corner in CORNERS}
+    checked = [views / view for view in liberty_views(name)] + [views / f"{name}.lef", views / f"{name}_supply.v",
+                                                                 netlist, spef, gds] + list(sdc_files.values()) + args.plain_sdc
+    missing = [str(path) for path in checked + [args.layout] if not path.is_file()]
     if missing:
         raise Failed("missing " + ", ".join(missing))
     for path in list(sdc_files.values()) + args.plain_sdc:
-        check_constraints(path)
-    figures = signoff_figures(args.signoff, gds)
+        check_constraints(path, name)
+    figures = signoff_figures(args.signoff, args.layout)
+    check_gds(gds, args.layout, name)
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        liberty = [pool.submit(check_liberty, views / name, logs) for name in LIBERTY_VIEWS]
-        layout = pool.submit(check_layout, views / f"{DESIGN}.lef", views / f"{DESIGN}_supply.v", logs, args.threads)
-        timing = [pool.submit(check_timing, mode, corner, netlist, spef, sdc_files[mode, corner], figures, logs, args.threads)
-                  for mode, corner in sdc_files]
+        liberty = [pool.submit(check_liberty, views / view, name, logs) for view in liberty_views(name)]
+        layout = pool.submit(check_layout, views / f"{name}.lef", views / f"{name}_supply.v", name, logs, args.threads)
+        timing = [pool.submit(check_timing, mode, corner, netlist, spef, sdc_files[mode, corner], name, figures, logs,
+                              args.threads) for mode, corner in sdc_files]
         problems = []
         for future in liberty + [layout] + timing:
             try:
@@ -236,7 +264,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     views = commands.add_parser("views", help="every check, with a result file for release.py")
+    views.add_argument("--name", required=True, help="design name, which every view's cell carries")
     views.add_argument("--views", required=True, type=Path)
+    views.add_argument("--layout", required=True, type=Path, help="GDS of the final layout that sign-off judged")
     views.add_argument("--constraints", required=True, type=Path, help="folder of the resolved mode constraints")
     views.add_argument("--plain-sdc", nargs="*", default=[], type=Path, help="further SDC files of the archive")
     views.add_argument("--signoff", required=True, type=Path, help="report.json of sign-off on the same layout")
@@ -246,13 +276,21 @@ def main():
     views.add_argument("--jobs", type=int, default=2, help="tool sessions at once")
     liberty = commands.add_parser("liberty", help="Liberty files alone")
     liberty.add_argument("files", nargs="+", type=Path)
+    liberty.add_argument("--name", required=True)
     liberty.add_argument("--logs", required=True, type=Path)
     constraints = commands.add_parser("constraints", help="SDC files alone, read for sources and paths")
     constraints.add_argument("files", nargs="+", type=Path)
+    constraints.add_argument("--name", required=True)
+    gds = commands.add_parser("gds", help="the GDS view against the layout's stream")
+    gds.add_argument("--name", required=True)
+    gds.add_argument("--gds", required=True, type=Path)
+    gds.add_argument("--layout", required=True, type=Path)
     timing = commands.add_parser("timing", help="one mode and corner against sign-off")
+    timing.add_argument("--name", required=True)
     timing.add_argument("--mode", required=True, choices=MODES)
     timing.add_argument("--corner", required=True, choices=CORNERS)
     timing.add_argument("--views", required=True, type=Path)
+    timing.add_argument("--layout", required=True, type=Path)
     timing.add_argument("--sdc", required=True, type=Path)
     timing.add_argument("--signoff", required=True, type=Path)
     timing.add_argument("--logs", required=True, type=Path)
@@ -271,15 +309,17 @@ def main():
         elif args.command == "liberty":
             args.logs.mkdir(parents=True, exist_ok=True)
             for path in args.files:
-                check_liberty(path, args.logs)
+                check_liberty(path, args.name, args.logs)
         elif args.command == "constraints":
             for path in args.files:
-                check_constraints(path)
+                check_constraints(path, args.name)
+        elif args.command == "gds":
+            check_gds(args.gds, args.layout, args.name)
         elif args.command == "timing":
             args.logs.mkdir(parents=True, exist_ok=True)
-            figures = signoff_figures(args.signoff, args.views / f"{DESIGN}.gds")
-            row = check_timing(args.mode, args.corner, args.views / f"{DESIGN}.v", args.views / f"{DESIGN}_slow.spef",
-                               args.sdc, figures, args.logs, args.threads)
+            figures = signoff_figures(args.signoff, args.layout)
+            row = check_timing(args.mode, args.corner, args.views / f"{args.name}.v", args.views / f"{args.name}_slow.spef",
+                               args.sdc, args.name, figures, args.logs, args.threads)
             print(json.dumps(row))
     except Failed as failure:
         sys.exit(f"release_check.py {args.command}: FAIL\n  {failure}")

@@ -16,7 +16,7 @@ puts "release: kit read"
 # The block's LEF is read after the link, so that its macro of the same name cannot stand in for the
 # netlist's top module.
 read_verilog $::env(CHECK_SUPPLY)
-link_design tsurugi_pss
+link_design $::env(CHECK_DESIGN)
 set block [ord::get_db_block]
 puts "release: instances [llength [$block getInsts]]"
 foreach port [$block getBTerms] {
@@ -40,7 +40,7 @@ puts "release: unsupplied $unsupplied"
 
 # block LEF
 read_lef $::env(CHECK_LEF)
-set master [[ord::get_db] findMaster tsurugi_pss]
+set master [[ord::get_db] findMaster $::env(CHECK_DESIGN)]
 puts "release: macro [$master getName] [$master getType]"
 foreach pin [$master getMTerms] {
   puts "release: pin [$pin getName] [$pin getIoType] [$pin getSigType]"

@@ -24,7 +24,7 @@ puts "release: libraries read"
 
 # archive views
 read_verilog $::env(CHECK_NETLIST)
-link_design tsurugi_pss
+link_design $::env(CHECK_DESIGN)
 read_spef $::env(CHECK_SPEF)
 read_sdc $::env(CHECK_SDC)
 puts "release: design read"

@@ -2,11 +2,13 @@
 
 # abstract
 # Each view is written under a working name and takes its own name only once its check has passed, so a
-# failed session leaves no view behind that looks finished.
-foreach view {tsurugi_pss.lef tsurugi_pss_straps.txt tsurugi_pss_supply.v} {
+# failed session leaves no view behind that looks finished. A view names its cell as the design is
+# handed off, so that the block and a derivative can sit in one chip.
+foreach view [list $design.lef ${design}_straps.txt ${design}_supply.v $design.v $design.sdc $design.gds] {
   file delete $views/$view
 }
-write_abstract_lef -bloat_occupied_layers $views/tsurugi_pss.lef.new
+write_abstract_lef -bloat_occupied_layers $views/$design.lef.new
+puts [exec python3 flow/scripts/view_cell.py $views/$design.lef.new --cell $cell --name $design]
 
 # shapes on the strap layer
 # The abstract is opened on M9 only over the supply straps, so every shape of the layout on M9 is listed
@@ -110,14 +112,16 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend clearances --clearance [$layer getName]=[expr {double([$layer getSpacing]) / $dbu}]
   }
 }
-puts [exec python3 flow/scripts/lef_supply_access.py $views/tsurugi_pss.lef.new --shapes $shapes_file \
-  --straps $views/tsurugi_pss_straps.txt.new {*}$clearances]
-mark_generated $views/tsurugi_pss.lef.new "#" ""
-mark_generated $views/tsurugi_pss_straps.txt.new "#" "" ""
-file rename -force $views/tsurugi_pss.lef.new $views/tsurugi_pss.lef
-file rename -force $views/tsurugi_pss_straps.txt.new $views/tsurugi_pss_straps.txt
+puts [exec python3 flow/scripts/lef_supply_access.py $views/$design.lef.new --shapes $shapes_file \
+  --straps $views/${design}_straps.txt.new {*}$clearances]
+mark_generated $views/$design.lef.new "#" ""
+mark_generated $views/${design}_straps.txt.new "#" "" 0
+file rename -force $views/$design.lef.new $views/$design.lef
+file rename -force $views/${design}_straps.txt.new $views/${design}_straps.txt
 
-write_netlist $views/tsurugi_pss.v
+write_netlist $views/$design.v.new
+puts [exec python3 flow/scripts/view_cell.py $views/$design.v.new --cell $cell --name $design]
+file rename -force $views/$design.v.new $views/$design.v
 
 # supply netlist
 # Fill cells hold no devices and are left out. Taps and decaps stay, because the chip's LVS sees their
@@ -152,11 +156,16 @@ dict for {name master} $masters {
   }
 }
 
-write_verilog -include_pwr_gnd -remove_cells $fill_masters $views/tsurugi_pss_supply.v.new
-puts [exec python3 flow/scripts/check_supply_netlist.py $views/tsurugi_pss_supply.v.new --module tsurugi_pss \
+write_verilog -include_pwr_gnd -remove_cells $fill_masters $views/${design}_supply.v.new
+puts [exec python3 flow/scripts/view_cell.py $views/${design}_supply.v.new --cell $cell --name $design]
+puts [exec python3 flow/scripts/check_supply_netlist.py $views/${design}_supply.v.new --module $design \
   --instances $kept]
-mark_generated $views/tsurugi_pss_supply.v.new "//" "" ""
-file rename -force $views/tsurugi_pss_supply.v.new $views/tsurugi_pss_supply.v
+mark_generated $views/${design}_supply.v.new "//" "" 0
+file rename -force $views/${design}_supply.v.new $views/${design}_supply.v
 
-file copy -force [file rootname $source].sdc $views/tsurugi_pss.sdc
-file copy -force [file rootname $source].gds $views/tsurugi_pss.gds
+# layout copies
+foreach suffix {sdc gds} {
+  file copy -force [file rootname $source].$suffix $views/$design.$suffix.new
+  puts [exec python3 flow/scripts/view_cell.py $views/$design.$suffix.new --cell $cell --name $design]
+  file rename -force $views/$design.$suffix.new $views/$design.$suffix
+}
