@@ -626,3 +626,24 @@ arrival at that corner, which is why each corner has its own file. The
 ``tsurugi_pss.sdc`` that ``make views`` also writes is the functional SDC as
 the ECO stage wrote it. These are the block's own constraints, for timing
 the block's netlist with its SPEF, and none is meant as the chip's.
+
+The three-lane derivative gets the same views from ``make views-3lane`` and
+the same check and archive from ``make release-3lane RUN=NAME``, under its
+own name: every file is ``tsurugi_pss_3lane...`` in place of
+``tsurugi_pss...``, and the cell inside each view (LEF macro, Liberty cell,
+netlist module, GDS top cell, SPEF design and the resolved constraints'
+``current_design``) is ``tsurugi_pss_3lane``, so that both hard macros can
+sit in one chip. Its LEF and Liberty files are committed in
+``handoff/tsurugi_pss_3lane/``, and ``handoff/MANIFEST.rst`` holds one part
+a design, which each design's release rewrites while keeping the other's.
+The view check holds the GDS view to the final layout's stream, byte for
+byte but for the top cell's name.
+
+The archive of one layout comes out the same from every run. The resolved
+constraints are put in a fixed order, because ``write_sdc`` lists some
+constraints, such as the SRAM derates, in a different order from one session
+to the next: clocks and other definitions first in each section, then the
+other constraints by command, object and text, none of which depends on its
+place. The SPEF's ``*DATE`` is written empty, and the archive's members have
+fixed order, owners, modes and times (the release commit's), with no name or
+time in the gzip header.

@@ -134,6 +134,7 @@ signed off.
     make hold-report # hold buffers by endpoint class, at the tree stage and on the final layout
     make release-check      # the hand-off views read as the chip level reads them, against sign-off's slacks
     make release RUN=NAME   # checks the views, then the release archive under build/ and handoff/
+                            # (make release-3lane RUN=NAME for the derivative, into handoff/tsurugi_pss_3lane/)
     make ci          # what CI runs: make test, the flow through placement, signoff --early, floorplan check,
                      # and the derivative's synthesis, bench and signoff --early
     make eco-3lane   # any target with -3lane: the same for the three-lane derivative in build/tsurugi_pss_3lane
@@ -155,4 +156,4 @@ reruns only when the content of its inputs changes.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the derivative's flow settings |
 | `signoff/` | sign-off configurations of the block and the derivative, their locked limits, the pending list and our own checks |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | LEF and the four Liberty views of the release and the manifest of its archive, written by `make release` |
+| `handoff/` | LEF and the four Liberty views of the block's release, the derivative's in `handoff/tsurugi_pss_3lane/`, and the manifest of both archives, written by `make release` |
