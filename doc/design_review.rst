@@ -8,7 +8,8 @@ later review of the plan, taken up after RTL work had started, the third
 those of a review of the third full pass, the fourth those of a reading
 of the release 1.0 hand-off package as the chip level would read it, and the
 fifth those of a review of the three-lane derivative's floorplan before its
-first placement.
+first placement, and the sixth those of a reading of the derivative's first
+full pass.
 
 First review
 ------------
@@ -420,3 +421,91 @@ now feeds two transpose buffers to the south band, about twice the vertical
 traffic of the block's, so global-route congestion is read there first. The
 port registers span a wider die, so the port balance of the tree stage and
 the ECO is expected to work harder than in the block.
+
+Three-lane first-pass review
+----------------------------
+
+The derivative's first full pass (run 3lane-first-pass) was read for what
+stood between it and sign-off, and for figures that sat too close to a
+bound. Each finding below was fixed at its cause in the stage script that
+caused it, except PR-4, where the paths showed no cause that the floorplan
+could remove. The derivative's settings of the ECO are in its flow settings,
+so that the block's ECO stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - ``gen_slice[1].u_slice.input_final_reg`` to ``read_final_reg/SI``
+       missed hold at FF by 0.8 ps in both modes. The ECO reads the
+       functional constraints, which hold ``scan_en`` at 0, so its hold
+       repair never timed the scan inputs that sign-off times.
+     - Serious
+     - The derivative's ECO repairs hold with ``scan_en`` free, as the tree
+       and route stages do (``ECO_HOLD_SCAN``). The block keeps its ECO as
+       released, which passes sign-off with its scan inputs timed.
+     - Run 3lane-closure (1,034 hold buffers with the scan inputs timed,
+       sign-off hold at FF +0.7 ps); run 3lane-release (worst scan input +11.2 ps
+       at FF, the first pass's miss +27.2 ps)
+   * - PR-2
+     - The ECO repaired hold to 10 ps at FF on its own timing, and sign-off
+       read +2.8 ps on the worst functional path. Its own timing gives every
+       net that it changes no wire, and the port balance changes clock nets.
+     - Serious
+     - The gap was measured on sign-off's 100 worst FF hold endpoints: up to
+       27.5 ps (mean 5.9 ps) for the round's own timing, and 2.1 ps for the
+       flow's extraction of the final layout. The derivative's ECO now runs
+       a second round on the first round's extraction
+       (``ECO_ROUNDS``), which repairs hold under 5 ps to 10 ps.
+     - Run 3lane-closure (``make hold-gap``); run 3lane-release (gap 13.2 ps
+       at worst and 0.3 ps mean, hold at FF +3.6 ps; the 5 ps margin is
+       missed on two of the peak unit's output registers, behind a trunk
+       buffer that the second round added)
+   * - PR-3
+     - The ECO's trunk buffers for clock slew, put in after the port
+       balance, left four port registers 40.3 ps early at SS, and the
+       repair left 31.9 ps against the clock report's 30 ps.
+     - Serious
+     - The derivative's ECO puts the trunk buffers in first
+       (``ECO_PORT_SLEW_FIRST``), so the balance sees their arrival, and its
+       second round balances again on extracted wires.
+     - Run 3lane-release (port registers -10.6 to +31.9 ps at SS, 22.7 ps
+       at FF; the early side is cured, the late side misses 30 ps by
+       1.9 ps and stays in ``signoff/pending``)
+   * - PR-4
+     - Setup at SS was +11.6 ps in slice 0 (``sum_select_reg`` to
+       ``memory_write_data_reg``), where the block keeps +16.7 ps, and the
+       south-east corner under the accumulator macros stays nearly empty.
+     - Minor
+     - ``make path-report`` gives the 20 worst setup paths at SS. All run
+       inside one accumulator slice through 15 to 18 cells, with 658 to
+       686 ps of cell delay against 40 to 85 ps of wire, and their ends lie
+       34 to 52 um apart. Moving the slices' logic into the empty corner
+       would take it away from the macros that its write data feeds, so
+       nothing was moved.
+     - Run 3lane-closure (setup at SS +16.8 ps after the ECO's setup
+       repair); run 3lane-release (+16.8 ps)
+   * - PR-5
+     - The third review and the three-lane floorplan review both used the
+       ids TR-1 to TR-3.
+     - Minor
+     - The three-lane floorplan review's findings are LR-1 to LR-3, and
+       this section's PR-1 to PR-6.
+     - This page
+   * - PR-6
+     - ``write_sdc`` orders some lines, such as the SRAM derates,
+       differently from session to session, so two release runs of one
+       commit gave different archive checksums.
+     - Minor
+     - ``make release`` puts the resolved constraints in a fixed order, the
+       SPEF of the views carries no date, and the archive's gzip header no
+       file name.
+     - Release run release-1.3 (two ``make release`` runs of the block in
+       two release folders gave one archive, SHA-256 ``f590984d...``, and
+       two of the derivative's gave ``081a92b6...``)

@@ -2,15 +2,15 @@ TSURUGI-PSS integration notes
 =============================
 
 TSURUGI-PSS is one flat ASAP7 hard macro with one clock, one supply and 153
-signal pins. Release 1.2 of the block is the layout of run fifth-pass, the
-same as release 1.1's, released at commit 653601c, where release run
-release-1.2 rebuilt it, signed it off and found its views equal to release
-1.1's. The three-lane derivative is not released and has views of its own
-to come. Its views are the abstract LEF, Liberty
-timing models at SS and FF, the Verilog netlist, SPEF, the GDS and the
-constraints of both modes. Figures on this page come from run fifth-pass
-unless they name another run, and those that rest on the SRAM macros'
-typical-only views are marked as estimates.
+signal pins. Release 1.3 of the block is the layout of run fifth-pass,
+unchanged since release 1.1, released at commit c368e08, where release run
+release-1.3 rebuilt it, signed it off and found its views equal to release
+1.2's. Release 1.3 also gives the three-lane derivative its first views, and
+it is not signed off (section Three-lane derivative below). The block's
+views are the abstract LEF, Liberty timing models at SS and FF, the Verilog
+netlist, SPEF, the GDS and the constraints of both modes. Figures on this
+page come from run fifth-pass unless they name another run, and those that
+rest on the SRAM macros' typical-only views are marked as estimates.
 
 Outline and orientation
 -----------------------
@@ -647,3 +647,74 @@ other constraints by command, object and text, none of which depends on its
 place. The SPEF's ``*DATE`` is written empty, and the archive's members have
 fixed order, owners, modes and times (the release commit's), with no name or
 time in the gzip header.
+
+Three-lane derivative
+---------------------
+
+The three-lane derivative ``tsurugi_pss_3lane`` is a hard macro of its own,
+with the block's ports, modes, clock and budgets and a third correlation
+lane with its transpose buffer. Its views come from run 3lane-release and
+name the cell ``tsurugi_pss_3lane`` throughout, so both macros can sit in
+one chip. Its LEF and Liberty files are in ``handoff/tsurugi_pss_3lane/``.
+Everything above holds for it except what this section gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+     - Block
+   * - Outline (LEF ``SIZE``)
+     - 251.748 x 179.820 um, 45,269.3 um2
+     - 235.116 x 167.940 um, 39,485.4 um2
+   * - Correlation lanes, SRAM macros
+     - 3, ten (a third ``fakeregfile_128x64`` for the third transpose buffer)
+     - 2, nine
+   * - Cycles per block of 128 sample pairs
+     - 3,841 (bound 4,096)
+     - 5,633 (bound 6,144)
+   * - West and east pins (M4)
+     - 68 west at y = 85.164 to 91.596 um, 67 east at y = 81.036 to
+       89.964 um
+     - the band y = 4.160 to 79.696 um
+   * - South pins (M5)
+     - 18, x = 29.484 to 222.252 um
+     - 18
+   * - M9 supply straps
+     - 31 of each net, 1.6 um wide on an 8 um pitch, ``VDD`` at
+       7.396 + 8k um and ``VSS`` at 3.396 + 8k um for k = 0 to 30, from
+       y = 0 to 179.820 um
+     - 29 of each net
+   * - Port registers
+     - 163
+     - 162
+   * - Scan
+     - 8 chains of 1,370 and 1,371 flops, 27 lockup latches
+     - 8 chains of 1,079 and 1,080 flops
+   * - ``clk`` pin load, SS and FF views
+     - 21.4 and 21.9 fF
+     - 21.0 and 21.5 fF
+   * - Clock tree paths in the views, min to max (SS; FF)
+     - 219.0 to 418.5 ps; 137.7 to 282.3 ps
+     - 212.3 to 416.3 ps; 134.1 to 284.1 ps
+   * - Mean register clock arrival (SS; FF)
+     - 356.3 ps; 217.0 ps
+     - 349.0 ps; 212.2 ps
+   * - Port registers about the mean at SS (clock report)
+     - -10.6 to +31.9 ps (``u_peak.prefetch_value_reg[4]``), over the
+       project's 30 ps
+     - within 14.4 ps
+   * - Hold at FF, worst
+     - +3.6 ps (``u_peak.prefetch_value_reg[3]``)
+     - +0.2 ps
+   * - Static IR drop (estimate)
+     - 1.42% on ``VDD``, 1.04% on ``VSS``
+     - 1.47% and 1.30%
+
+The derivative's pins follow the block's rules: the same edges, layers and
+bus order, with the pin placer choosing each point in its stretch, which on
+the larger die puts the west and east pins in a narrower band just under
+the macro row. The chip level joins its supply on M9 at the north or south
+edge, as for the block, and reads the strap list in
+``tsurugi_pss_3lane_straps.txt``. Its weaknesses are those of the block
+above, with its own figures in the README and in run 3lane-release.

@@ -1,6 +1,104 @@
 TSURUGI-PSS release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the first release of the three-lane derivative
+``tsurugi_pss_3lane``, beside the two-lane block, which it releases again
+unchanged. The release commit is ``c368e08``, and the release run
+release-1.3 rebuilt both designs in a clean checkout with an empty build
+folder, at eight threads. The stages up to the final stage ran there at
+commit ``feb3470`` (block) and ``aacad45`` (derivative), whose scripts for
+those stages are the release commit's, and the ECO and everything after it
+at ``c368e08``. The run record of the derivative is
+3lane-release, and the block's release run is recorded with run fifth-pass.
+
+The block is signed off. Its ``make signoff`` gave SIGNOFF PASS (29 passed)
+with every own check passing and the figures of release 1.2, and every
+database from synthesis to the ECO is byte-identical to release 1.2's but
+``4_place.odb``, in which one inverter has another orientation on the same
+site, which the scan stage's legalization makes equal again. ``signoff run --release`` gave SIGNOFF PASS with nothing
+open (31 passed, among them lock, rebuilt, the six planted faults and the
+record), once the own checks built in a folder for each design. ``make
+release`` packed ``tsurugi_pss-1.3.tar.gz``, and a second ``make release``
+gave the same archive (SHA-256 ``f590984d...``).
+
+The derivative is not signed off. Its ``make signoff-3lane`` gave SIGNOFF
+PASS (29 passed), and every own check passed except the clock report: the
+port register ``u_peak.prefetch_value_reg[4]`` is 31.9 ps after the mean at
+SS, against the project's 30 ps (sign-off's bound is 47.2 ps). Setup at SS is
++16.8 ps and hold at FF +3.6 ps, short of the 5 ps that its ECO aims at on two
+of the same unit's registers. ``signoff run --release`` gave SIGNOFF FAIL with 30 passed:
+its planted fault ``port_register_late`` could not run, because the clock
+report fails on the clean layout too. Its views, rebuilt and record passed,
+and ``make release-3lane`` packed ``tsurugi_pss_3lane-1.3.tar.gz``, which a
+second run gave again (SHA-256 ``081a92b6...``). The miss stays in
+``signoff/pending``, and the derivative is released with it.
+
+The block keeps the ECO of release 1.1. The derivative's first pass showed
+that the ECO's hold repair, which reads the functional constraints, never
+timed the scan inputs (design review PR-1). The derivative's ECO now leaves
+``scan_en`` free, but the block's does not. The block passes sign-off with its
+scan inputs timed by sign-off (hold at FF +0.2 ps), and changing its ECO
+would have meant a new layout and a new sign-off of a released block, which
+this release does not make. Every flow change that reaches the block is
+therefore off for it by default, and the block's databases came out
+byte-identical to release 1.2's.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Block
+     - Derivative
+   * - ECO hold repair with ``scan_en`` free (``ECO_HOLD_SCAN``), to 15 ps
+       at FF in the first round, keeping 14 ps of setup at SS
+       (``ECO_HOLD_MARGIN_PS``, ``ECO_HOLD_SETUP_MARGIN_PS``)
+     - Off; ECO database, netlist and DEF byte-identical to release 1.2's
+     - On (PR-1)
+   * - Trunk buffers for the port registers' clock slew ahead of the port
+       balance (``ECO_PORT_SLEW_FIRST``)
+     - Off
+     - On (PR-3)
+   * - A second ECO round on the first round's extraction, which balances
+       the port registers again and repairs hold under 5 ps to 10 ps at FF
+       (``ECO_ROUNDS``)
+     - Off
+     - On (PR-2, PR-3)
+   * - Each ECO round writes its FF hold endpoints; ``make hold-gap`` and
+       ``make path-report``
+     - Reports only
+     - Reports only
+   * - Hand-off views, check and archive under the design's own name, with
+       the cell inside each view named after the design
+     - LEF, Liberty files, netlists and strap list byte-identical to
+       release 1.2's; the GDS and the SPEF differ in their dates (the
+       SPEF's is now empty), and the ECO's SDC copy in its date and the
+       order of two derate lines
+     - New: ``tsurugi_pss_3lane`` views, ``handoff/tsurugi_pss_3lane/``
+   * - Resolved constraints in a fixed order, no file name in the archive's
+       gzip header (PR-6)
+     - Archive differs from 1.2's in its constraints' line order, its
+       SPEF date and its version
+     - Two ``make release`` runs on one layout give one archive
+   * - The own checks build in a folder for each design
+       (``build/checks/NAME``), since a folder shared by both designs broke
+       a planted fault's clean run in the release run's first ``signoff run
+       --release``
+     - Same checks and figures
+     - Same checks and figures
+   * - ``handoff/MANIFEST.rst`` holds one part a design
+     - The block's part
+     - The derivative's part
+   * - Design review ids of the three-lane floorplan review are LR-1 to
+       LR-3 (PR-5)
+     - None
+     - None
+
 Release 1.2
 -----------
 

@@ -322,6 +322,71 @@ to sign-off's and packed ``tsurugi_pss-1.2.tar.gz`` (45,326,702 bytes,
 SHA-256 ``f96298fd...``), which differs from release 1.1's archive in the
 dates of its GDS and SPEF and in its manifest.
 
+Release run of release 1.3
+--------------------------
+
+Release 1.3 keeps this layout again. Its release run (release-1.3) took a
+clean checkout of commit ``feb3470`` into an empty build folder, ran the
+block's stages from synthesis to the final stage there, and was brought to
+the release commit ``c368e08`` before the ECO, since the commits between
+changed only the ECO, view and release scripts and the derivative's
+settings. ``make signoff SIGNOFF_ARGS="--record -j 2"`` then reran the ECO
+and the views, whose scripts had changed, and ``make release RUN=fifth-pass``
+and ``signoff run --release`` followed, all at eight threads, beside the
+derivative's release run (run 3lane-release).
+
+Every database from ``1_synth.v`` to ``7_eco.odb`` came out byte-identical to
+release 1.2's, except ``4_place.odb``, in which one inverter (``_51826_``) was
+placed at the same site with orientation R180 instead of MX. The scan stage
+legalizes it again, and ``4_1_scan.odb`` and every later database are equal.
+The ECO netlist and DEF are equal too, and so are the views' LEF, four
+Liberty files, netlists and strap list. ``make signoff`` gave SIGNOFF PASS
+(29 passed; lock not applicable, since the lock folder was linked beside the
+checkout only after that run had started), left ``runs/signoff.csv``
+unchanged for the block, and every own check passed with the figures above
+(port registers 14.4 ps at SS, idle power 1.95%, SLVT 7.76%, slots 0.594 um,
+8 chains flushed, 5,633 cycles a block).
+
+``make release RUN=fifth-pass`` passed the view check with every slack equal
+to sign-off's and packed ``tsurugi_pss-1.3.tar.gz`` (47,091,054 bytes). A
+second ``make release`` into another release folder built the resolved
+constraints, the check and the archive again and gave the same archive::
+
+   f590984d6b8ce14ab1b16f57c1d773961c2bbc967f5c8e30fc105ad9f9578d1c  build/tsurugi_pss/release/tsurugi_pss-1.3.tar.gz
+   f590984d6b8ce14ab1b16f57c1d773961c2bbc967f5c8e30fc105ad9f9578d1c  build/tsurugi_pss/release_again/tsurugi_pss-1.3.tar.gz
+
+It differs from the 1.2 archive in its version, its manifest, the line order
+of its resolved constraints, the dates of its GDS and SPEF, and the
+derivative's rows of ``runs/signoff.csv``. A trial of the second run with
+another hand-off folder rebuilt the views with that folder's name in their
+generated-file line. The views were built again with the real one before the
+release and the run below, and equal the committed ones.
+
+The first ``signoff run --release`` failed one item::
+
+   ERROR faults       5 of 6 items passed, 180 s
+           error root_gates_open: the command fails without the fault: CHECK idle_power_run error ran FAIL
+   SIGNOFF FAIL tsurugi_pss (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+In its copy of the project, ``make check-power`` without the fault stopped
+with "verilator exited with 2". The copy leaves out built files over 1 MB,
+since the project with both designs' builds is over 3 GB. The own checks of
+both designs built in one folder, ``build/checks/idle_power/7_eco``, named
+after the netlist, which both call ``7_eco.v``, and the derivative's check
+had last built its model there. The copy held that folder without its large
+files, and the block's check rebuilt its model on top of the rest. A second
+run, started after the views had been built again, failed the same way. The
+own checks now build in a folder for each design (``build/checks/NAME``),
+and the run was repeated with that change.
+The repeat gave::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 1194 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tsurugi_pss: 31 passed; not applicable: frozen, antenna, levels
+
+
 What was not run
 ----------------
 

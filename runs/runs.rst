@@ -8,10 +8,11 @@ with setup and hold from sign-off's timing of the final database; later rows
 are sign-off's timing of the ECO database. The area is that of the standard
 cells and macros, in um2 (for the synthesis rows, the cells' area in the
 synthesised netlist, 9,917 and 7,328 um2, plus the macros'). The record of
-each run is the file of its name in this folder, and those of release-1.1
-and release-1.2, the release runs of run fifth-pass, are in the fifth-pass
-record. The rows
-synth-3lane and 3lane-first-pass are of the three-lane derivative.
+each run is the file of its name in this folder, and those of release-1.1,
+release-1.2 and release-1.3, the release runs of run fifth-pass, are in the
+fifth-pass record. The rows synth-3lane, 3lane-first-pass, 3lane-closure and
+3lane-release are of the three-lane derivative, and 3lane-release is the
+derivative's part of release run release-1.3.
 
 ================= ======= ================== ======== ======== ========= ======== ======= ==================
 run               commit  stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC     area (um2)
@@ -29,4 +30,7 @@ release-1.1       10ab126 release, sign-off  +16.7    0        +0.2      0      
 release-1.2       653601c release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
 synth-3lane       3c67a74 synthesis, 3 lanes n/a      n/a      n/a       n/a      n/a     22,463 with macros
 3lane-first-pass  415f0dc ECO, sign-off      +11.6    0        -0.8      0        0       23,884 with macros
+3lane-closure     aacad45 ECO, sign-off      +16.8    0        +0.7      0        0       23,932 with macros
+release-1.3       c368e08 release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
+3lane-release     c368e08 release, sign-off  +16.8    0        +3.6      0        0       23,933 with macros
 ================= ======= ================== ======== ======== ========= ======== ======= ==================

@@ -12,8 +12,14 @@ synth = "build/tsurugi_pss_3lane/1_synth.v"
 odb = "build/tsurugi_pss_3lane/$final.odb"
 gds = "build/tsurugi_pss_3lane/$final.gds"
 
-# Committed hand-off views
-# The derivative's views are compared with committed ones once its first release has committed them.
+# Committed hand-off views, refreshed by make release, against the views built from the final layout
+[[rebuilt]]
+committed = "handoff/tsurugi_pss_3lane/*.lef"
+built = "build/tsurugi_pss_3lane/views/*.lef"
+
+[[rebuilt]]
+committed = "handoff/tsurugi_pss_3lane/*.lib"
+built = "build/tsurugi_pss_3lane/views/*.lib"
 
 # Macro views from the kit, models of our own
 [[macro]]

@@ -6,7 +6,10 @@ import shlex
 import subprocess
 import sys
 
-BUILD = os.path.join("build", "checks")
+# Each design's checks build in a folder of their own, named after its flow build folder: the block and
+# the derivative share netlist names (7_eco), and a folder left by one design's check broke the other's
+# in signoff's partial copy of the project.
+BUILD = os.path.join("build", "checks", os.path.basename(os.path.normpath(os.environ.get("FLOW_BUILD") or "build/tsurugi_pss")))
 THREADS = int(os.environ.get("CHECK_THREADS", "4"))
 CHECK_LINE = re.compile(r"^CHECK (\S+) (\S+) (\S+) (PASS|FAIL)$")
 

@@ -11,83 +11,90 @@ SRAM macros.
 
 ![Placement of run fifth-pass](runs/fifth-pass-placement.png)
 
-The block is **signed off** at its targets. **Release 1.2** is the layout of
-run fifth-pass, the layout of release 1.1, unchanged, released at commit
-`653601c` with the flow that also builds the three-lane derivative beside
-it. The release run (release-1.2) rebuilt it from a clean checkout of that
-commit with an empty build folder: every database from synthesis to the ECO
-came out byte-identical to release 1.1's, `make signoff
-SIGNOFF_ARGS=--record` gave `SIGNOFF PASS` with every own check of `make
-signoff` passing (scan flush, four-state reset, idle power and the sustained
-run, SLVT share, clock report bounds, final floorplan and slots) and wrote
-`runs/signoff.csv` unchanged, `signoff run --release` gave `SIGNOFF PASS` with nothing open (31 checks, among them lock, rebuilt, the six planted faults and the record),
-and `make release` checked and packed the hand-off views, whose LEF, Liberty
-and netlists equal release 1.1's. No pending row concerns the block. The
-hand-off views are in `handoff/`, with `handoff/MANIFEST.rst` naming the
-archive, and the integration notes (`doc/integration.rst`) say how the chip
-level joins the block. `doc/release-notes.rst` lists what changed since
-release 1.1: the flow's settings and targets for the derivative, none of
-which reaches the block's layout.
+Release 1.3 holds two hard macros, built from one flow under their own
+names: the two-lane block `tsurugi_pss` and the three-lane derivative
+`tsurugi_pss_3lane`. The release commit is `c368e08`, and the release run
+release-1.3 rebuilt both in a clean checkout with an empty build folder, at
+eight threads. The stages up to the final stage ran there at commit `feb3470`
+(block) and `aacad45` (derivative), whose scripts for those stages are the
+release commit's, and the ECO and everything after it at `c368e08`. The record of the block's release run is in run
+fifth-pass, and the derivative's is run 3lane-release. The hand-off views are
+in `handoff/` (the block's) and `handoff/tsurugi_pss_3lane/` (the
+derivative's), with `handoff/MANIFEST.rst` naming both archives and their
+checksums, and the integration notes (`doc/integration.rst`) say how the chip
+level joins each. `doc/release-notes.rst` lists what changed since release
+1.2.
 
-Release 1.1 fixed what a reading of the release 1.0 package as chip
-integration found (design review, hand-off review): supply pins and the die's
-area in the Liberty views, each mode's constraints resolved to plain SDC, a
-netlist with supply ports, shift-mode views, M9 supply straps to the north and
-south edges, and a port register search that takes every startpoint of every
-output.
+| design | sign-off | own checks | status |
+|---|---|---|---|
+| `tsurugi_pss` (block) | `SIGNOFF PASS`, 29 passed; `--release` `SIGNOFF PASS`, 31 passed, nothing open | all pass | **signed off** |
+| `tsurugi_pss_3lane` (derivative) | `SIGNOFF PASS`, 29 passed; `--release` `SIGNOFF FAIL`, 30 passed, faults failed because its clock report misses | clock report missed by 1.9 ps | **not signed off** |
 
-**RTL.** The RTL was frozen at commit `10b7c59` and now stands at commit
-`f52b0dc`, whose one change registers the accumulator slice's offset field
-select one-hot a stage ahead of the sum. The reason is in the place-trial
-and third-pass records: that path limited setup at SS in every pass, with
-about 270 ps of decode tree ahead of the 18-bit add. Latency and results are
-unchanged, and the bench, coverage and mutants were run again on it. The
-outline stays the one fixed at freeze. Release 1.2 adds the define
-`TSURUGI_PSS_LANES`, which gives the lane count's default (2) and which the
-derivative sets to 3; the block's synthesized netlist is byte-identical.
+**The block** is the layout of run fifth-pass, unchanged since release 1.1.
+Every database from synthesis to the ECO came out byte-identical to release
+1.2's, but for one inverter's orientation in the placement database, which
+the scan stage makes equal again, and so did its LEF, Liberty files,
+netlists and strap list. The RTL
+was frozen at commit `10b7c59` and stands at commit `f52b0dc`, whose one
+change registers the accumulator slice's offset field select one-hot a stage
+ahead of the sum (place-trial and third-pass records). The define
+`TSURUGI_PSS_LANES` gives the lane count's default (2). The block keeps the
+ECO of release 1.1, whose hold repair reads the functional constraints with
+`scan_en` held at 0, so it does not time the scan inputs (design review,
+PR-1). Sign-off times them and passes with hold at FF +0.2 ps. Changing the
+block's ECO would mean a new layout and a new sign-off of a released block,
+which this release does not make, so every ECO change of release 1.3 is off
+for the block, and its hold margin at FF stays thin.
 
 ## Three-lane derivative
 
-The three-lane derivative builds beside the block under its own name
-(`tsurugi_pss_3lane`), design description (`designs/tsurugi_pss_3lane.json`,
-which sets `TSURUGI_PSS_LANES` to 3), flow settings
-(`flow/tsurugi_pss_3lane.mk`), sign-off configuration
-(`signoff/tsurugi_pss_3lane.toml` with its locked limits) and build folder
-(`build/tsurugi_pss_3lane`). It is **not signed off**. It has had its first
-full pass (run 3lane-first-pass), and its RTL is frozen at the RTL of release
-1.1 with the lane count set to 3. The outline is fixed at 251.748 x
-179.820 um (45,269 um2, 1.400:1, 54.1% at the floorplan). Sign-off of the
-first pass is open on hold at FF, -0.8 ps on one scan path, and the own clock
-report misses its 30 ps bound on the port registers (31.9 ps). Both stand in
-`signoff/pending` and are left to the derivative's closure.
+The three-lane derivative builds beside the block under its own name,
+design description (`designs/tsurugi_pss_3lane.json`, which sets
+`TSURUGI_PSS_LANES` to 3), flow settings (`flow/tsurugi_pss_3lane.mk`),
+sign-off configuration (`signoff/tsurugi_pss_3lane.toml` with its locked
+limits) and build folder (`build/tsurugi_pss_3lane`). Its RTL is that of the
+block with the lane count set to 3, frozen at commit `4a01ea0`, and its
+outline is fixed at 251.748 x 179.820 um. Release 1.3 is its first release.
+
+It is **not signed off**. `signoff` gives `SIGNOFF PASS`, but the project's
+own clock report holds the port registers to 30 ps about the mean at SS, and
+`u_peak.prefetch_value_reg[4]` is 31.9 ps late. That miss stands in
+`signoff/pending` after three attempts (runs 3lane-first-pass, 3lane-closure
+and 3lane-release). Hold at FF keeps +3.6 ps, short of the 5 ps that its ECO
+aims at, on two of the peak unit's output registers behind the same trunk
+buffer. Both come from the ECO timing the nets that it changes without
+wires, which its second round reduced but did not remove.
 
 | figure | limit | result | run |
 |---|---|---|---|
 | cells, area with macros | 150,000 cells | 74,151 cells, 22,463 um2 | synth-3lane |
-| throughput | 4,096 cycles per block | 3,841 | synth-3lane, 3lane-first-pass |
-| placement, setup at SS | within 5% (-47 ps) | +64.7 ps, no overflow | 3lane-first-pass |
-| setup at SS, extracted | 0 ps | +11.6 ps | 3lane-first-pass |
-| hold at FF, both modes | 0 ps | -0.8 ps, one scan path (open) | 3lane-first-pass |
-| port registers about the mean at SS | 30 ps (own), 47.2 ps (sign-off) | 31.9 ps in both (own bound missed, open) | 3lane-first-pass |
-| routing and DRC | no violation | 0 router violations; deck clean in 94 of 468 windows | 3lane-first-pass |
-| static IR drop | 3% | 1.42% (estimate) | 3lane-first-pass |
-| idle standard-cell power | 15% | 1.62% (estimate) | 3lane-first-pass |
-| SLVT share | 32% | 7.65% | 3lane-first-pass |
-| scan | eight chains, flushed | 8 chains of 1,370 and 1,371 flops | 3lane-first-pass |
-| sliced registers from their slots | 1 um | 0.702 um | 3lane-first-pass |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 99.0%; 28 of 30, 19 of 20 | 3lane-first-pass |
+| outline | 45,270 um2 | 251.748 x 179.820 um, 45,269 um2, 1.4:1, 54.1% at the floorplan | 3lane-release |
+| throughput | 4,096 cycles per block | 3,841 | 3lane-release |
+| setup at SS, extracted | 0 ps | +16.8 ps (`gen_slice[0].u_slice.sum_select_reg[3]` to `memory_write_data_reg[168]`) | 3lane-release |
+| hold at SS, TT and FF, both modes | 0 ps (5 ps wanted at FF) | +22.4, +14.2 and +3.6 ps | 3lane-release |
+| port registers about the mean at SS | 30 ps (own), 47.2 ps (sign-off) | 31.9 ps in both (own bound missed, open); 22.7 ps at FF | 3lane-release |
+| routing and DRC | no violation | 0 router violations; deck clean in 94 of 468 windows | 3lane-release |
+| static IR drop | 3% | 1.42% on VDD, 1.04% on VSS (estimate) | 3lane-release |
+| idle standard-cell power | 15% | 1.62% (estimate) | 3lane-release |
+| SLVT share | 32% | 7.59% | 3lane-release |
+| scan | eight chains, flushed | 8 chains of 1,370 and 1,371 flops, each flushed | 3lane-release |
+| sliced registers from their slots | 1 um | 0.702 um | 3lane-release |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 99.0%; 28 of 30, 19 of 20 | 3lane-release |
+| hand-off views | loadable as delivered | four Liberty views read by OpenSTA with no warning, LEF and supply netlist linked by OpenROAD, resolved constraints of both modes equal to sign-off's worst setup and hold at SS, TT and FF (to 0.001 ps) | 3lane-release |
 
 CI runs the derivative's synthesis, its lock, design and bench checks, and
-`signoff --early` on its synthesized netlist. Its layout stages (about 100
-minutes at eight threads) and its whole sign-off run outside CI, with `make
-eco-3lane` and `make signoff-3lane`.
+`signoff --early` on its synthesized netlist. Its layout stages (about two
+hours at eight threads, two ECO rounds included) and its whole sign-off run
+outside CI, with `make eco-3lane` and `make signoff-3lane`.
 
-## Targets and results
+## Targets and results of the block
 
 Figures of run fifth-pass come from `signoff run` of the ECO database
 (`runs/signoff.csv`) and from the own checks in `make signoff`, unless the
 row says otherwise. The stage scripts of that run are those of commit
 `6f41424`, and its views and release scripts those of commit `c5fa45a`.
+The release runs of releases 1.1, 1.2 and 1.3 rebuilt it from the scripts of
+their release commits and gave the same figures.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
@@ -132,6 +139,8 @@ signed off.
                      # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
     make picture PICTURE=runs/NAME   # placement and routing pictures of the final database
     make hold-report # hold buffers by endpoint class, at the tree stage and on the final layout
+    make hold-gap    # each ECO round's FF hold figures and the layout's against sign-off's, after make signoff
+    make path-report # the 20 worst setup paths at SS with cell and wire delay and length
     make release-check      # the hand-off views read as the chip level reads them, against sign-off's slacks
     make release RUN=NAME   # checks the views, then the release archive under build/ and handoff/
                             # (make release-3lane RUN=NAME for the derivative, into handoff/tsurugi_pss_3lane/)
