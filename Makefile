@@ -27,8 +27,8 @@ read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; d
 # The lane count is the RTL's default (2) unless the design description defines TSURUGI_PSS_LANES.
 LANES ?= $(call read_design,dict(d.split("=", 1) for d in design.get("defines") or []).get("TSURUGI_PSS_LANES", 2))
 # A derivative's own stage settings (flow/NAME.mk); the block leaves them empty.
-FLOW_SETTINGS := FLOORPLAN_DIE FLOORPLAN_SHORT_ROW_UM ECO_HOLD_MARGIN_PS ECO_HOLD_SCAN ECO_HOLD_SETUP_MARGIN_PS ECO_PORT_SLEW_FIRST \
-  ECO_ROUNDS
+FLOW_SETTINGS := FLOORPLAN_DIE FLOORPLAN_SHORT_ROW_UM CTS_PORT_BRANCHES ECO_HOLD_MARGIN_PS ECO_HOLD_SCAN ECO_HOLD_SETUP_MARGIN_PS \
+  ECO_PORT_SLEW_FIRST ECO_ROUNDS ECO_WIRE_ESTIMATE ECO_PORT_CLOCKS
 $(foreach setting,$(FLOW_SETTINGS),$(eval $(setting) ?=))
 SIGNOFF_LIMITS := signoff/$(NAME).limits.toml
 export FLOW_BUILD THREADS LANES DESIGN_JSON SIGNOFF_LIMITS $(FLOW_SETTINGS)
@@ -71,7 +71,9 @@ synth: $(FLOW_BUILD)/1_synth.v
 # OpenROAD stages: name, checkpoint, previous checkpoint
 # A stage's settings, such as a derivative's outline, count with its inputs.
 floorplan_SETTINGS := $(FLOORPLAN_DIE) $(FLOORPLAN_SHORT_ROW_UM)
-eco_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SCAN) $(ECO_HOLD_SETUP_MARGIN_PS) $(ECO_PORT_SLEW_FIRST) $(ECO_ROUNDS)
+cts_SETTINGS := $(CTS_PORT_BRANCHES)
+eco_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SCAN) $(ECO_HOLD_SETUP_MARGIN_PS) $(ECO_PORT_SLEW_FIRST) $(ECO_ROUNDS) \
+  $(ECO_WIRE_ESTIMATE) $(ECO_PORT_CLOCKS)
 
 # A second ECO round starts from the first one's database and extraction.
 eco_AFTER = $(if $(filter 2,$(ECO_ROUNDS)),ECO_ROUND=2 openroad -exit -no_init -no_splash -threads $(THREADS) \
@@ -185,16 +187,24 @@ hold-report: $(FLOW_BUILD)/4_2_cts.odb $(FLOW_BUILD)/7_eco.odb
 # Hold at FF of each ECO round's own timing and of the flow's extraction of the final layout, each
 # against sign-off's figures on its worst endpoints in both modes; run after make signoff.
 HOLD_GAP_SIGNOFF := $(foreach mode,func shift,$(SIGNOFF_BUILD)/$(NAME)/timing/$(mode)/FF/sta.tsv)
+# With the ECO's wire estimates (ECO_WIRE_ESTIMATE), its last round must agree with sign-off within
+# HOLD_GAP_LIMIT_PS on sign-off's 100 worst endpoints and on the port registers' data pins.
+HOLD_GAP_LIMIT_PS ?= 3
+HOLD_GAP_LAST := $(if $(filter 2,$(ECO_ROUNDS)),2,1)
 hold-gap: $(FLOW_BUILD)/7_eco.odb
 	@mkdir -p $(OWN_REPORTS)
 	for round in 1 $(if $(filter 2,$(ECO_ROUNDS)),2); do \
 	  python3 flow/scripts/hold_gap.py $(FLOW_BUILD)/reports/eco_round$${round}_hold_fast.tsv $(HOLD_GAP_SIGNOFF) \
-	    > $(OWN_REPORTS)/hold_gap_eco_round$$round.txt; \
+	    $(if $(ECO_WIRE_ESTIMATE),$$(test $$round = $(HOLD_GAP_LAST) && echo --limit $(HOLD_GAP_LIMIT_PS))) \
+	    > $(OWN_REPORTS)/hold_gap_eco_round$$round.txt || { tail -n 1 $(OWN_REPORTS)/hold_gap_eco_round$$round.txt; exit 1; }; \
 	done
+	$(if $(ECO_WIRE_ESTIMATE),python3 flow/scripts/hold_gap.py --all --limit $(HOLD_GAP_LIMIT_PS) \
+	  $(FLOW_BUILD)/reports/eco_round$(HOLD_GAP_LAST)_port_hold_fast.tsv $(HOLD_GAP_SIGNOFF) \
+	  > $(OWN_REPORTS)/hold_gap_eco_ports.txt || { tail -n 1 $(OWN_REPORTS)/hold_gap_eco_ports.txt; exit 1; })
 	HOLD_GAP_DB=$(FLOW_BUILD)/7_eco.odb HOLD_GAP_OUT=$(OWN_REPORTS)/hold_layout_fast.tsv openroad -exit -no_init -no_splash \
 	  -threads 4 -log $(OWN_REPORTS)/hold_gap.log flow/scripts/hold_gap.tcl
 	python3 flow/scripts/hold_gap.py $(OWN_REPORTS)/hold_layout_fast.tsv $(HOLD_GAP_SIGNOFF) > $(OWN_REPORTS)/hold_gap_layout.txt
-	@tail -n 1 $(OWN_REPORTS)/hold_gap_eco_round*.txt $(OWN_REPORTS)/hold_gap_layout.txt
+	@tail -n 1 $(OWN_REPORTS)/hold_gap_eco_*.txt $(OWN_REPORTS)/hold_gap_layout.txt
 
 # Worst setup paths at SS on the final layout, with their cell and wire delay and length
 path-report: $(FLOW_BUILD)/7_eco.odb
@@ -227,6 +237,7 @@ ci: test ci-place
 	python3 flow/scripts/check_floorplan.py
 	python3 flow/scripts/check_floorplan.py --self-test
 	python3 tests/cases/views/run_cases.py
+	python3 tests/cases/hold_gap/run_cases.py
 	$(WITHOUT_DESIGN_SETTINGS) $(MAKE) --no-print-directory VARIANT=3lane ci-derivative
 
 # make TARGET-3lane: TARGET for the three-lane derivative, in its own build folder

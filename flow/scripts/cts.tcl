@@ -32,6 +32,16 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# port registers off the tree
+# A derivative can give its port registers clock branches of their own (CTS_PORT_BRANCHES,
+# flow/scripts/port_branches.tcl): they leave their clock nets here and join the tree once it is built.
+set port_branches [expr {[info exists ::env(CTS_PORT_BRANCHES)] && $::env(CTS_PORT_BRANCHES) eq "1"}]
+if {$port_branches} {
+  source flow/scripts/port_balance.tcl
+  source flow/scripts/port_branches.tcl
+  set port_taken [take_port_registers_off]
+}
+
 # macro clock pins off the tree
 # The tree builder puts the SRAMs on a macro tree of its own, clocked well before the registers. Their
 # clock pins come off here and are tapped from the register tree once it is built.
@@ -190,10 +200,18 @@ read_sdc $design_sdc
 # port registers
 # The port budgets count from the mean arrival, so the registers on port paths that the tree clocks
 # early get a clock buffer each leaf net (flow/scripts/port_balance.tcl), and the SDC is read again for
-# the mean that follows. The ECO stage repeats this on extracted wires.
-source flow/scripts/port_balance.tcl
-balance_port_registers
-read_sdc $design_sdc
+# the mean that follows. The ECO stage repeats this on extracted wires. With port branches, the
+# registers join the tree on branches of their own instead, and the ECO leaves their clocks alone.
+if {$port_branches} {
+  build_port_branches $port_taken
+  read_sdc $design_sdc
+  report_port_registers "Port branches" [port_register_clock_pins]
+  report_port_branch_slew "Port branches"
+} else {
+  source flow/scripts/port_balance.tcl
+  balance_port_registers
+  read_sdc $design_sdc
+}
 
 # The flow leaves scan_en free so that the shift paths get hold repair too. Sign-off's modes hold it by
 # case analysis.
@@ -267,4 +285,8 @@ report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} > $
 report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} > $::env(FLOW_BUILD)/reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+if {$port_branches} {
+  report_port_registers "Port branches, repaired" [port_register_clock_pins]
+  report_port_branch_slew "Port branches, repaired"
+}
 write_db $::env(FLOW_BUILD)/4_2_cts.odb

@@ -18,6 +18,28 @@ set dbu [$block getDbUnitsPerMicron]
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
 
+# settings
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Nets that the round changes are timed on wires when ECO_WIRE_ESTIMATE is 1. Read from SPEF alone,
+# this OpenROAD has no wires for a net that a repair creates or reconnects (EST-0027), and
+# est::estimate_parasitic_net stops it with a segmentation fault (run 3lane-ports). A placement
+# estimate of every net ahead of the SPEF leaves the extracted nets as they are read, and every net that
+# the round changes then gets a Steiner-tree estimate on the layers' wire model. The incremental global
+# route has to start before that estimate: started after it, repair_design stops with EST-0104
+# (inconsistent parasitics state), and so it does with no incremental route at all.
+set wire_estimate [eco_setting ECO_WIRE_ESTIMATE 0]
+if {$wire_estimate} {
+  remove_fillers
+  global_route -start_incremental
+  estimate_parasitics -placement
+}
+
 # parasitics
 # The final stage's extraction of this same layout, so that the stage rebuilds from committed files
 # alone. The kit has one set of extraction rules, so both corners read the same SPEF.
@@ -27,14 +49,6 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $design_sdc
 report_slack_summary "ECO start"
-
-# settings
-proc eco_setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 
 # Sign-off times the scan inputs in both modes, and the functional constraints hide them behind
 # scan_en. A derivative's hold repair can leave scan_en free (ECO_HOLD_SCAN), as the tree and route
@@ -57,6 +71,14 @@ puts [format "ECO start: setup %s ps, hold %s ps, %d slew or capacitance misses"
 set port_pins [port_register_clock_pins]
 set early_ports [dict size [report_port_registers "ECO start, port registers" $port_pins]]
 set late_ports [late_port_registers $port_pins]
+
+# With ECO_PORT_CLOCKS 0 the round leaves every clock net as the tree stage built it: no port balance,
+# no trunk buffer. The port registers' clocks are then the tree stage's to meet.
+set port_clocks [eco_setting ECO_PORT_CLOCKS 1]
+if {!$port_clocks} {
+  set early_ports 0
+  set late_ports 0
+}
 
 # Setup is repaired to a margin of 12 ps, so that a metal-only change later can't take the block past
 # the bound: on extracted wires the fourth pass's worst path (accumulator select to write data) met
@@ -85,6 +107,10 @@ set port_slew_first [eco_setting ECO_PORT_SLEW_FIRST 0]
 
 if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12 && $electrical == 0 && $early_ports == 0 && $late_ports == 0} {
   puts "ECO: no miss, the layout stays as it is"
+  if {$wire_estimate} {
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+  }
 } else {
   # placement before the repair
   set before {}
@@ -101,8 +127,10 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
 
   # repair
   # The HB delay cells are freed for hold repair only, as in the tree stage.
-  remove_fillers
-  global_route -start_incremental
+  if {!$wire_estimate} {
+    remove_fillers
+    global_route -start_incremental
+  }
 
   # port registers at the far end of a trunk net
   # A late port register that the tree stage moved up to a trunk net shares it with the leaf buffers'
@@ -148,7 +176,7 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
   # The block balances the port registers first. A derivative can buffer the far ones first
   # (ECO_PORT_SLEW_FIRST), so that the balance sees the arrival that those buffers give: after the
   # balance, they left four port registers 40.3 ps early at SS in the derivative's first pass.
-  if {$port_slew_first} {
+  if {$port_clocks && $port_slew_first} {
     buffer_far_port_registers $port_pins
     set early_ports [dict size [report_port_registers "Port registers, before the balance" $port_pins]]
     set late_ports [late_port_registers $port_pins]
@@ -160,7 +188,7 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
     read_sdc $design_sdc
   }
 
-  if {!$port_slew_first} {
+  if {$port_clocks && !$port_slew_first} {
     buffer_far_port_registers $port_pins
   }
 
@@ -172,7 +200,9 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
     unset_case_analysis [get_ports scan_en]
   }
   repair_timing -hold -hold_margin [expr {$hold_margin + 5}] -setup_margin $hold_setup_margin
-  write_hold_endpoints $build/reports/eco_round${eco_round}_hold_fast.tsv
+  if {!$wire_estimate} {
+    write_hold_endpoints $build/reports/eco_round${eco_round}_hold_fast.tsv
+  }
   if {$hold_scan} {
     set_case_analysis 0 [get_ports scan_en]
   }
@@ -205,6 +235,55 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # The round's last figures: every net on a new, resized or moved cell is estimated again where
+  # legalization left it, and the hold figures are written for the comparison with sign-off
+  # (make hold-gap), scan_en free as in the repair.
+  if {$wire_estimate} {
+    set estimated {}
+    foreach inst $moving {
+      foreach iterm [[$block findInst $inst] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set estimated [$net getName] 1
+        }
+      }
+    }
+    foreach net_name [dict keys $estimated] {
+      set net [sta::find_net $net_name]
+      if {$net eq "NULL" || $net eq ""} {
+        error "ECO: net $net_name is not in the timing graph"
+      }
+      est::estimate_parasitic_net $net
+    }
+    puts "ECO: [dict size $estimated] nets of new, resized or moved cells estimated again after legalization"
+    if {$hold_scan} {
+      unset_case_analysis [get_ports scan_en]
+    }
+    report_slack_summary "ECO repaired"
+    write_hold_endpoints $build/reports/eco_round${eco_round}_hold_fast.tsv
+    write_port_hold_endpoints $build/reports/eco_round${eco_round}_port_hold_fast.tsv $port_pins
+    if {$hold_scan} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
+    report_port_registers "ECO repaired, port registers" $port_pins
+  }
+
+  # clock nets
+  # Buffers that the round puts on clock nets, for the record: with ECO_PORT_CLOCKS 0 it makes no
+  # clock edit of its own, and the count shows whether a repair did.
+  set clock_buffers 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        incr clock_buffers
+      }
+    }
+  }
+  puts "ECO: $clock_buffers buffers added on clock nets"
 
   # rerouting
   # Every net on a cell that is new, resized or moved loses its wires and is routed again, and so does

@@ -42,6 +42,10 @@ def main():
     parser.add_argument("signoff", type=Path, nargs="+", help="sign-off's sta.tsv of each mode at FF")
     parser.add_argument("--count", type=int, default=100)
     parser.add_argument("--window", type=float, default=100.0, help="ps of slack that the flow's list covers")
+    parser.add_argument("--all", action="store_true",
+                        help="compare on every endpoint of the flow's list, each of which sign-off must time")
+    parser.add_argument("--limit", type=float,
+                        help="fail when the flow and sign-off differ by more than this many ps on any endpoint")
     arguments = parser.parse_args()
 
     flow = read_flow(arguments.flow)
@@ -50,7 +54,14 @@ def main():
         for pin, value in read_signoff(path).items():
             signoff[pin] = min(value, signoff.get(pin, value))
 
-    worst = sorted(signoff, key=signoff.get)[: arguments.count]
+    if arguments.all:
+        missing = [pin for pin in flow if pin not in signoff]
+        if missing:
+            sys.exit(f"{len(missing)} endpoints of the flow's list have no hold slack in sign-off, first {missing[0]}")
+        worst = sorted(flow, key=signoff.get)
+        arguments.count = len(worst)
+    else:
+        worst = sorted(signoff, key=signoff.get)[: arguments.count]
     gaps = []
     print(f"{'endpoint':70s} {'flow':>8s} {'sign-off':>8s} {'gap':>7s}")
     for pin in worst:
@@ -64,9 +75,17 @@ def main():
         print(f"{pin:70s} {flow[pin]:+8.1f} {signoff[pin]:+8.1f} {gap:+7.1f}")
     if len(gaps) < arguments.count:
         sys.exit(f"only {len(gaps)} of sign-off's {arguments.count} worst endpoints compared")
-    print(f"Gap on sign-off's {len(gaps)} worst hold endpoints at FF (flow minus sign-off): "
-          f"min {min(gaps):+.1f} mean {statistics.mean(gaps):+.1f} max {max(gaps):+.1f} ps; "
-          f"sign-off worst {signoff[worst[0]]:+.1f} ps, flow worst {min(flow.values()):+.1f} ps")
+    which = f"the flow's {len(gaps)} listed" if arguments.all else f"sign-off's {len(gaps)} worst"
+    summary = (f"Gap on {which} hold endpoints at FF (flow minus sign-off): "
+               f"min {min(gaps):+.1f} mean {statistics.mean(gaps):+.1f} max {max(gaps):+.1f} ps; "
+               f"sign-off worst {signoff[worst[0]]:+.1f} ps, flow worst {min(flow.values()):+.1f} ps")
+    if arguments.limit is not None:
+        largest = max(abs(gap) for gap in gaps)
+        verdict = "PASS" if largest <= arguments.limit else "MISS"
+        summary += f"; {verdict} largest {largest:.1f} ps against {arguments.limit:.1f} ps"
+    print(summary)
+    if arguments.limit is not None and max(abs(gap) for gap in gaps) > arguments.limit:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
