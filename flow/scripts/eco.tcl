@@ -213,6 +213,7 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
   # site of room on each side as in placement.
   set locked {}
   set moving {}
+  array set repair_counts {new 0 resized 0 moved 0}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} {
@@ -223,8 +224,16 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
       lappend locked $inst
     } else {
       lappend moving [$inst getName]
+      if {![dict exists $before $name]} {
+        incr repair_counts(new)
+      } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr repair_counts(resized)
+      } else {
+        incr repair_counts(moved)
+      }
     }
   }
+  puts "ECO: before legalization, $repair_counts(new) cells new, $repair_counts(resized) resized, $repair_counts(moved) moved by the repairs"
   if {[llength $moving]} {
     set_placement_padding -instances [lmap name $moving {sta::find_instance $name}] -left 1 -right 1
   }
@@ -368,15 +377,29 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
     if {![string match *DRT-1231* $message] || $attempt > 6} {
       error "ECO detailed routing, attempt $attempt: $message"
     }
+    # The database finds a cell by its name as the log prints it, escaped brackets and all. With the
+    # escapes taken out, as this stage did up to release 1.3, it finds none, and the derivative's trial
+    # ECO in run 3lane-ports rerouted every net for one register's pin; a name without escapes is
+    # tried after the printed one.
     set pin ""
-    if {$attempt <= 5 && [file readable $log_file]} {
-      set channel [open $log_file]
-      foreach {-> found} [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]] {
+    if {$attempt <= 5} {
+      set text $message
+      if {[file readable $log_file]} {
+        set channel [open $log_file]
+        append text "\n" [read $channel]
+        close $channel
+      }
+      foreach {-> found} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
         set pin $found
       }
-      close $channel
     }
-    set inst [expr {$pin eq "" ? "NULL" : [$block findInst [string map {\\ {}} [file dirname $pin]]]}]
+    set inst NULL
+    if {$pin ne ""} {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+      }
+    }
     if {$inst ne "NULL"} {
       set nets {}
       foreach iterm [$inst getITerms] {
@@ -388,7 +411,7 @@ if {$setup_slack >= $setup_margin * 1e-12 && $hold_slack >= $hold_margin * 1e-12
       puts "ECO: $pin has no access point; [llength $nets] nets of [$inst getName] lose their wires (attempt $attempt)"
     } else {
       set nets [lmap net [$block getNets] { expr {[$net getSigType] in {SIGNAL CLOCK} ? $net : [continue]} }]
-      puts "ECO: a pin has no access point; every signal and clock net loses its wires (attempt $attempt)"
+      puts "ECO: [expr {$pin eq "" ? "a pin" : "$pin, whose cell is not found,"}] has no access point; every signal and clock net loses its wires (attempt $attempt)"
     }
     destroy_wires $nets
   }
