@@ -192,19 +192,20 @@ HOLD_GAP_SIGNOFF := $(foreach mode,func shift,$(SIGNOFF_BUILD)/$(NAME)/timing/$(
 HOLD_GAP_LIMIT_PS ?= 3
 HOLD_GAP_LAST := $(if $(filter 2,$(ECO_ROUNDS)),2,1)
 hold-gap: $(FLOW_BUILD)/7_eco.odb
-	@mkdir -p $(OWN_REPORTS)
+	@mkdir -p $(OWN_REPORTS) && rm -f $(OWN_REPORTS)/hold_gap_missed
 	for round in 1 $(if $(filter 2,$(ECO_ROUNDS)),2); do \
 	  python3 flow/scripts/hold_gap.py $(FLOW_BUILD)/reports/eco_round$${round}_hold_fast.tsv $(HOLD_GAP_SIGNOFF) \
 	    $(if $(ECO_WIRE_ESTIMATE),$$(test $$round = $(HOLD_GAP_LAST) && echo --limit $(HOLD_GAP_LIMIT_PS))) \
-	    > $(OWN_REPORTS)/hold_gap_eco_round$$round.txt || { tail -n 1 $(OWN_REPORTS)/hold_gap_eco_round$$round.txt; exit 1; }; \
+	    > $(OWN_REPORTS)/hold_gap_eco_round$$round.txt || echo eco_round$$round >> $(OWN_REPORTS)/hold_gap_missed; \
 	done
 	$(if $(ECO_WIRE_ESTIMATE),python3 flow/scripts/hold_gap.py --all --limit $(HOLD_GAP_LIMIT_PS) \
 	  $(FLOW_BUILD)/reports/eco_round$(HOLD_GAP_LAST)_port_hold_fast.tsv $(HOLD_GAP_SIGNOFF) \
-	  > $(OWN_REPORTS)/hold_gap_eco_ports.txt || { tail -n 1 $(OWN_REPORTS)/hold_gap_eco_ports.txt; exit 1; })
+	  > $(OWN_REPORTS)/hold_gap_eco_ports.txt || echo eco_ports >> $(OWN_REPORTS)/hold_gap_missed)
 	HOLD_GAP_DB=$(FLOW_BUILD)/7_eco.odb HOLD_GAP_OUT=$(OWN_REPORTS)/hold_layout_fast.tsv openroad -exit -no_init -no_splash \
 	  -threads 4 -log $(OWN_REPORTS)/hold_gap.log flow/scripts/hold_gap.tcl
 	python3 flow/scripts/hold_gap.py $(OWN_REPORTS)/hold_layout_fast.tsv $(HOLD_GAP_SIGNOFF) > $(OWN_REPORTS)/hold_gap_layout.txt
 	@tail -n 1 $(OWN_REPORTS)/hold_gap_eco_*.txt $(OWN_REPORTS)/hold_gap_layout.txt
+	@if [ -f $(OWN_REPORTS)/hold_gap_missed ]; then echo "Hold gap over $(HOLD_GAP_LIMIT_PS) ps: $$(cat $(OWN_REPORTS)/hold_gap_missed)" >&2; exit 1; fi
 
 # Worst setup paths at SS on the final layout, with their cell and wire delay and length
 path-report: $(FLOW_BUILD)/7_eco.odb

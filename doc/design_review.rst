@@ -509,3 +509,85 @@ so that the block's ECO stays as released.
      - Release run release-1.3 (two ``make release`` runs of the block in
        two release folders gave one archive, SHA-256 ``f590984d...``, and
        two of the derivative's gave ``081a92b6...``)
+
+Three-lane closure review
+-------------------------
+
+Release 1.3 left the derivative's own clock report at 31.9 ps against 30 ps
+and its hold at FF at +3.6 ps, after three attempts that all worked inside
+the ECO. This review took each cause back to the stage that makes it. The
+derivative's settings switch each fix on (``flow/tsurugi_pss_3lane.mk``), and
+the block, whose settings are empty, keeps its released layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - The tree stage balanced the port registers after the tree was built
+       and moved late ones up onto trunk nets, where their clock slew passed
+       60 ps (66.9 ps at SS in the fourth pass), so the ECO had to put trunk
+       buffers on clock nets after routing and time them without wires.
+     - Serious
+     - ``CTS_PORT_BRANCHES``: the port registers leave their nets before the
+       tree is built and get branches of their own (up to eight registers a
+       BUFx4), whose inputs the tree stage picks and times on placement
+       estimates for the mean arrival at SS; a gate that clocks port
+       registers alone moves to their middle and feeds them through a chain
+       of tree buffers. The ECO changes no clock net
+       (``ECO_PORT_CLOCKS`` 0).
+     - Run 3lane-ports (trials); run release-1.4: tree stage -15.2 to
+       +17.2 ps at SS, slew 29.4 ps; after routing -37.5 to +21.3 ps, slew
+       29.5 ps; sign-off 37.9 ps, slew 28.5 ps (TT); no clock buffer in the
+       ECO. Slew is cured; the spread is not (CR-4).
+   * - CR-2
+     - The ECO timed every net that it changed, hold buffers included,
+       without wires (EST-0027), and ``est::estimate_parasitic_net`` stopped
+       OpenROAD with a segmentation fault on a database timed from SPEF.
+     - Serious
+     - ``ECO_WIRE_ESTIMATE``: the incremental global route starts, every net
+       gets a placement estimate, and the SPEF overrides it, so that each
+       net that a repair changes is timed on a Steiner estimate; nets of
+       moved cells are estimated again after legalization. One round
+       replaces the two of release 1.3. ``make hold-gap`` holds the round's
+       last figures to sign-off within 3 ps.
+     - Run 3lane-ports (the crash with its command and database, EST-0104
+       and the order that avoids it); run release-1.4: gap on sign-off's
+       100 worst FF endpoints +2.5 ps mean, +12.0 ps at worst, and -3.4 to
+       +1.2 ps on the 163 port registers, against +5.9 and +27.5 ps before.
+       The 3 ps bound is missed.
+   * - CR-3
+     - Hold at FF was +3.6 ps, under the 5 ps that the ECO aims at.
+     - Serious
+     - The ECO no longer changes clock nets, whose timing without wires
+       hid the last misses of release 1.3, and it repairs hold to 15 ps on
+       wire estimates, ``scan_en`` free and 14 ps of setup kept at SS.
+     - Run release-1.4: hold at FF +7.5 ps in both modes, scan inputs
+       included; setup at SS +21.9 ps
+   * - CR-4
+     - The own clock report must hold every port register within 30 ps of
+       the mean at SS after the ECO.
+     - Serious
+     - Not met. The placement estimate timed the long tap wires of five
+       branches onto trunk nets 15 to 24 ps later than routing gave them,
+       and the peak unit's six-stage chain about 20 ps earlier, so the
+       spread grew from -15.2..+17.2 ps at the tree stage to -37.9..+22.5 ps
+       at the end. The next attempt needs taps that stay short, or the
+       branches timed again on global-route parasitics in the tree stage.
+     - Run release-1.4 (37.9 ps at SS, 32.3 ps at FF; sign-off's clocks
+       check 37.9 ps against its 47.2 ps); stays in ``signoff/pending``
+   * - CR-5
+     - Release 1.3 ran its stages at two earlier commits, and the block's
+       ``make signoff`` had lock N/A because the lock folder was linked
+       after the run started.
+     - Minor
+     - One clean checkout of the release commit, an empty build folder and
+       the lock folder in place before the first command built both designs
+       from synthesis; their detailed routings were kept apart from outside
+       the project (SIGSTOP and SIGCONT), which leaves the layouts unchanged.
+     - Run release-1.4 (lock passed in every sign-off run)

@@ -2,11 +2,11 @@ TSURUGI-PSS integration notes
 =============================
 
 TSURUGI-PSS is one flat ASAP7 hard macro with one clock, one supply and 153
-signal pins. Release 1.3 of the block is the layout of run fifth-pass,
-unchanged since release 1.1, released at commit c368e08, where release run
-release-1.3 rebuilt it, signed it off and found its views equal to release
-1.2's. Release 1.3 also gives the three-lane derivative its first views, and
-it is not signed off (section Three-lane derivative below). The block's
+signal pins. Release 1.4 of the block is the layout of run fifth-pass,
+unchanged since release 1.1, released at commit 6bbb32c, where release run
+release-1.4 rebuilt it, signed it off and found its views equal to release
+1.3's. Release 1.4 also gives the three-lane derivative new views from a new
+layout, and it is not signed off (section Three-lane derivative below). The block's
 views are the abstract LEF, Liberty timing models at SS and FF, the Verilog
 netlist, SPEF, the GDS and the constraints of both modes. Figures on this
 page come from run fifth-pass unless they name another run, and those that
@@ -653,8 +653,8 @@ Three-lane derivative
 
 The three-lane derivative ``tsurugi_pss_3lane`` is a hard macro of its own,
 with the block's ports, modes, clock and budgets and a third correlation
-lane with its transpose buffer. Its views come from run 3lane-release and
-name the cell ``tsurugi_pss_3lane`` throughout, so both macros can sit in
+lane with its transpose buffer. Its views come from run release-1.4 (release
+1.4) and name the cell ``tsurugi_pss_3lane`` throughout, so both macros can sit in
 one chip. Its LEF and Liberty files are in ``handoff/tsurugi_pss_3lane/``.
 Everything above holds for it except what this section gives.
 
@@ -692,24 +692,42 @@ Everything above holds for it except what this section gives.
      - 8 chains of 1,370 and 1,371 flops, 27 lockup latches
      - 8 chains of 1,079 and 1,080 flops
    * - ``clk`` pin load, SS and FF views
-     - 21.4 and 21.9 fF
+     - 4.7 and 5.2 fF (release 1.3: 21.4 and 21.9 fF)
      - 21.0 and 21.5 fF
    * - Clock tree paths in the views, min to max (SS; FF)
-     - 219.0 to 418.5 ps; 137.7 to 282.3 ps
+     - 232.8 to 427.2 ps; 148.7 to 284.9 ps
      - 212.3 to 416.3 ps; 134.1 to 284.1 ps
    * - Mean register clock arrival (SS; FF)
-     - 356.3 ps; 217.0 ps
+     - 357.1 ps; 222.2 ps
      - 349.0 ps; 212.2 ps
-   * - Port registers about the mean at SS (clock report)
-     - -10.6 to +31.9 ps (``u_peak.prefetch_value_reg[4]``), over the
-       project's 30 ps
+   * - Port registers about the mean (clock report; SS and FF)
+     - -37.9 to +22.5 ps and -32.3 to +22.8 ps, over the project's 30 ps
+       at SS; the earliest is
+       ``u_accumulator.gen_slice[0].u_slice.candidate_value_reg[17]``
+       (319.2 ps at SS), and the peak unit's 80 output registers arrive
+       at +4 to +17 ps
      - within 14.4 ps
+   * - Port-register clocks
+     - branches of their own from the tree stage: 36 BUFx4 branch buffers,
+       and a chain of six BUFx12 behind the peak unit's clock gate, which
+       sits among its registers
+     - the tree's leaf nets, with balance buffers
    * - Hold at FF, worst
-     - +3.6 ps (``u_peak.prefetch_value_reg[3]``)
+     - +7.5 ps (``u_roots.memory_write_data_reg[14]``), scan inputs
+       included
      - +0.2 ps
    * - Static IR drop (estimate)
      - 1.42% on ``VDD``, 1.04% on ``VSS``
      - 1.47% and 1.30%
+
+The port budgets count from the mean arrival, so a port register that is
+clocked early or late moves that much of its port's budget between setup
+and hold: the earliest, 37.9 ps early at SS, drives ``scan_out[4]``, and the
+input registers of the sample stream lay within -9.5 and +5.4 ps on the
+flow's extraction after routing. The
+Liberty views time every port pin on the registers' own arrival, so the
+chip level sees the actual figures when it reads them. The derivative is
+not signed off on this account (README).
 
 The derivative's pins follow the block's rules: the same edges, layers and
 bus order, with the pin placer choosing each point in its stretch, which on
@@ -717,4 +735,4 @@ the larger die puts the west and east pins in a narrower band just under
 the macro row. The chip level joins its supply on M9 at the north or south
 edge, as for the block, and reads the strap list in
 ``tsurugi_pss_3lane_straps.txt``. Its weaknesses are those of the block
-above, with its own figures in the README and in run 3lane-release.
+above, with its own figures in the README and in run release-1.4.

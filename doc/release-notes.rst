@@ -1,6 +1,88 @@
 TSURUGI-PSS release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the fourth attempt to close the three-lane derivative
+``tsurugi_pss_3lane``, made this time in the tree stage and in the ECO's
+timing, beside the two-lane block, which it releases again unchanged. The
+release commit is ``6bbb32c``. The release run release-1.4 built both
+designs from synthesis to ``make release`` in one clean checkout of that
+commit, with an empty build folder and the lock folder in place before the
+first command, at eight threads; its record is run release-1.4, and the
+trials ahead of it are run 3lane-ports.
+
+The block is signed off again. Its ``make signoff`` gave SIGNOFF PASS (30
+passed, lock included) with every own check passing and release 1.3's
+figures: setup at SS +16.7 ps, hold at FF +0.2 ps, port registers 14.4 ps.
+Every database from synthesis to the ECO is byte-identical to release 1.3's
+but ``4_place.odb``, which equals release 1.2's (release 1.3's had one
+inverter turned, equal again after the scan stage); its LEF, Liberty files, netlists, SPEF (but for the date line) and
+strap list are too, and its GDS and SDC differ in time stamps alone.
+``signoff run --release`` gave SIGNOFF PASS with nothing open (31 passed,
+among them lock, rebuilt, the six planted faults and the record).
+
+The derivative is not signed off. Its port registers now get clock
+branches that the tree stage builds and times, its ECO puts no buffer on a
+clock net and times every net that it changes on a wire estimate, in one
+round. Clock slew at the port registers fell to 29.5 ps after routing, hold
+at FF rose to +7.5 ps with the scan inputs timed, and setup at SS is
++21.9 ps. But the port registers lie -37.9 to +22.5 ps about the mean at SS
+in the own clock report, against 30 ps: five branches that tap trunk nets
+through long wires came out 15 to 24 ps earlier than the tree stage's
+placement estimates. ``make signoff-3lane`` gave SIGNOFF FAIL with 29 passed,
+since its rebuilt check still compared release 1.3's committed views.
+With this layout's Liberty files in ``handoff/tsurugi_pss_3lane/``,
+``signoff run`` gave SIGNOFF PASS (31 passed), and ``signoff run --release``
+SIGNOFF FAIL with 30 passed: its planted fault ``port_register_late`` could
+not run, because the clock report fails on the clean layout too. Lock,
+rebuilt and record passed, and two ``make release-3lane`` runs gave one
+archive (SHA-256 ``0e8c098c...``). The ECO's own hold figures agree with sign-off's within
+12.0 ps on the 100 worst FF endpoints, against a bound of 3 ps. Both misses
+stay in ``signoff/pending``, and the derivative is released with them.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Block
+     - Derivative
+   * - Port-register clock branches built and timed by the tree stage; a
+       gate that clocks port registers alone moves to their middle and
+       feeds them through a chain of tree buffers (``CTS_PORT_BRANCHES``,
+       ``flow/scripts/port_branches.tcl``)
+     - Off; tree database byte-identical to release 1.3's
+     - On (CR-1)
+   * - The ECO times the nets that it changes on placement estimates
+       (``ECO_WIRE_ESTIMATE``), makes no clock edit (``ECO_PORT_CLOCKS`` 0),
+       and runs one round; ``ECO_ROUNDS`` and ``ECO_PORT_SLEW_FIRST`` are
+       no longer set
+     - Off; ECO database byte-identical to release 1.3's
+     - On (CR-2, CR-3)
+   * - The ECO's retry after DRT-1231 finds the cell by its printed name
+       with escaped brackets; it prints the cells that the repairs added,
+       resized and moved, and the buffers that it puts on clock nets
+     - Reports only (no DRT-1231 in its ECO)
+     - Reports only (no DRT-1231 in its ECO)
+   * - ``make hold-gap`` holds the ECO's last round to sign-off within
+       ``HOLD_GAP_LIMIT_PS`` (3 ps) on sign-off's 100 worst FF endpoints and
+       on the port registers' data pins; cases in ``tests/cases/hold_gap``
+       run in CI
+     - Not applied (no wire estimates)
+     - Missed: 12.0 ps and 3.4 ps
+   * - Hand-off views rebuilt from the new layout
+     - Unchanged
+     - New LEF, Liberty files, netlists, SPEF, GDS and constraints; the
+       ``clk`` pin's load fell from 21.4 to 4.7 fF at SS
+       (``doc/integration.rst``)
+   * - Design review section "Three-lane closure review", CR-1 to CR-5
+     - None
+     - None
+
 Release 1.3
 -----------
 

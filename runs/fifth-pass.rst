@@ -394,3 +394,8 @@ No chip-level timing, LVS or power-aware simulation was run with the views.
 The release check loads them the way the chip level would, and that is all.
 The whole-die DRC, an antenna check and device-level LVS were not run, as
 for release 1.0.
+
+Release 1.4 keeps this layout once more. Its release run (release-1.4) built
+it from synthesis in one clean checkout of the release commit ``6bbb32c``,
+beside the derivative, and is recorded in run release-1.4, with the
+comparison of every database and view against release 1.3's.

@@ -12,7 +12,12 @@ each run is the file of its name in this folder, and those of release-1.1,
 release-1.2 and release-1.3, the release runs of run fifth-pass, are in the
 fifth-pass record. The rows synth-3lane, 3lane-first-pass, 3lane-closure and
 3lane-release are of the three-lane derivative, and 3lane-release is the
-derivative's part of release run release-1.3.
+derivative's part of release run release-1.3. Run 3lane-ports tried the
+derivative's tree-stage branches and its ECO's wire estimates on databases
+of release 1.3 (its row gives the tree stage's own timing on placement
+estimates; the ECO trial was stopped in detailed routing). Release run
+release-1.4 built both designs in one checkout; its record is
+release-1.4, and its rows are the block's and the derivative's.
 
 ================= ======= ================== ======== ======== ========= ======== ======= ==================
 run               commit  stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC     area (um2)
@@ -33,4 +38,7 @@ synth-3lane       3c67a74 synthesis, 3 lanes n/a      n/a      n/a       n/a    
 3lane-closure     aacad45 ECO, sign-off      +16.8    0        +0.7      0        0       23,932 with macros
 release-1.3       c368e08 release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
 3lane-release     c368e08 release, sign-off  +16.8    0        +3.6      0        0       23,933 with macros
+3lane-ports       9262320 tree stage, trial  +11.6    0        +15.0     n/a      n/a     n/a
+release-1.4       6bbb32c release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
+release-1.4 3lane 6bbb32c release, sign-off  +21.9    0        +7.5      0        0       23,924 with macros
 ================= ======= ================== ======== ======== ========= ======== ======= ==================

@@ -22,16 +22,16 @@ tsurugi_pss_3lane,bench_idle_end_ns,80538
 tsurugi_pss_3lane,bench_idle_start_ns,60539
 tsurugi_pss_3lane,bench_load_end_ns,41600
 tsurugi_pss_3lane,bench_load_start_ns,5381
-tsurugi_pss_3lane,cell_area_um2,11199.7
+tsurugi_pss_3lane,cell_area_um2,11190.6
 tsurugi_pss_3lane,core_area_um2,43423.6
 tsurugi_pss_3lane,die_area_um2,45269.3
 tsurugi_pss_3lane,excepted_endpoints,4
 tsurugi_pss_3lane,exceptions,4
-tsurugi_pss_3lane,hold_slack_ns,0.003602
+tsurugi_pss_3lane,hold_slack_ns,0.007492
 tsurugi_pss_3lane,max_delays_ns,0.943
 tsurugi_pss_3lane,period_ns,0.943
-tsurugi_pss_3lane,power_mw,109.191
-tsurugi_pss_3lane,setup_slack_ns,0.016782
+tsurugi_pss_3lane,power_mw,109.146
+tsurugi_pss_3lane,setup_slack_ns,0.021912
 tsurugi_pss_3lane,synth_cells,74151
 tsurugi_pss_3lane,timed_endpoints,46804
-tsurugi_pss_3lane,wire_length_um,459590
+tsurugi_pss_3lane,wire_length_um,460105

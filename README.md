@@ -11,40 +11,41 @@ SRAM macros.
 
 ![Placement of run fifth-pass](runs/fifth-pass-placement.png)
 
-Release 1.3 holds two hard macros, built from one flow under their own
+Release 1.4 holds two hard macros, built from one flow under their own
 names: the two-lane block `tsurugi_pss` and the three-lane derivative
-`tsurugi_pss_3lane`. The release commit is `c368e08`, and the release run
-release-1.3 rebuilt both in a clean checkout with an empty build folder, at
-eight threads. The stages up to the final stage ran there at commit `feb3470`
-(block) and `aacad45` (derivative), whose scripts for those stages are the
-release commit's, and the ECO and everything after it at `c368e08`. The record of the block's release run is in run
-fifth-pass, and the derivative's is run 3lane-release. The hand-off views are
-in `handoff/` (the block's) and `handoff/tsurugi_pss_3lane/` (the
-derivative's), with `handoff/MANIFEST.rst` naming both archives and their
-checksums, and the integration notes (`doc/integration.rst`) say how the chip
-level joins each. `doc/release-notes.rst` lists what changed since release
-1.2.
+`tsurugi_pss_3lane`. The release commit is `6bbb32c`, and the release run
+release-1.4 built both from synthesis to `make release` in one clean
+checkout of it, with an empty build folder and the lock folder in place
+before the first command, at eight threads (run record release-1.4). The
+hand-off views are in `handoff/` (the block's) and
+`handoff/tsurugi_pss_3lane/` (the derivative's), with `handoff/MANIFEST.rst`
+naming both archives and their checksums, and the integration notes
+(`doc/integration.rst`) say how the chip level joins each.
+`doc/release-notes.rst` lists what changed since release 1.3.
 
 | design | sign-off | own checks | status |
 |---|---|---|---|
-| `tsurugi_pss` (block) | `SIGNOFF PASS`, 29 passed; `--release` `SIGNOFF PASS`, 31 passed, nothing open | all pass | **signed off** |
-| `tsurugi_pss_3lane` (derivative) | `SIGNOFF PASS`, 29 passed; `--release` `SIGNOFF FAIL`, 30 passed, faults failed because its clock report misses | clock report missed by 1.9 ps | **not signed off** |
+| `tsurugi_pss` (block) | `make signoff`: `SIGNOFF PASS`, 30 passed, lock included; `--release`: `SIGNOFF PASS`, 31 passed, nothing open | all pass | **signed off** |
+| `tsurugi_pss_3lane` (derivative) | `make signoff-3lane`: `SIGNOFF FAIL`, 29 passed, rebuilt failed on release 1.3's committed views; rerun with this layout's views: `SIGNOFF PASS`, 31 passed; `--release`: `SIGNOFF FAIL`, 30 passed, faults failed because its clock report misses | clock report missed: 37.9 ps against 30 ps | **not signed off** |
 
 **The block** is the layout of run fifth-pass, unchanged since release 1.1.
-Every database from synthesis to the ECO came out byte-identical to release
-1.2's, but for one inverter's orientation in the placement database, which
-the scan stage makes equal again, and so did its LEF, Liberty files,
-netlists and strap list. The RTL
-was frozen at commit `10b7c59` and stands at commit `f52b0dc`, whose one
-change registers the accumulator slice's offset field select one-hot a stage
-ahead of the sum (place-trial and third-pass records). The define
-`TSURUGI_PSS_LANES` gives the lane count's default (2). The block keeps the
-ECO of release 1.1, whose hold repair reads the functional constraints with
-`scan_en` held at 0, so it does not time the scan inputs (design review,
-PR-1). Sign-off times them and passes with hold at FF +0.2 ps. Changing the
-block's ECO would mean a new layout and a new sign-off of a released block,
-which this release does not make, so every ECO change of release 1.3 is off
-for the block, and its hold margin at FF stays thin.
+In release run release-1.4 every database from synthesis to the ECO came out
+byte-identical to release 1.3's, but for `4_place.odb`, which equals release 1.2's
+(release 1.3's had one inverter turned, which the scan stage makes equal
+again), and so did its LEF,
+Liberty files, netlists, SPEF (but for its date line) and strap list; its
+GDS and SDC differ in time stamps alone. It was also signed off again in
+this release with the same figures. The RTL was frozen at commit `10b7c59`
+and stands at commit `f52b0dc`, whose one change registers the accumulator
+slice's offset field select one-hot a stage ahead of the sum (place-trial
+and third-pass records). The define `TSURUGI_PSS_LANES` gives the lane
+count's default (2). The block keeps the ECO of release 1.1, whose hold
+repair reads the functional constraints with `scan_en` held at 0, so it does
+not time the scan inputs (design review, PR-1). Sign-off times them and
+passes with hold at FF +0.2 ps. Changing the block's ECO would mean a new
+layout of a released block, which this release does not make, so every flow
+change since release 1.2 is off for the block, and its hold margin at FF
+stays thin.
 
 ## Three-lane derivative
 
@@ -54,38 +55,46 @@ design description (`designs/tsurugi_pss_3lane.json`, which sets
 sign-off configuration (`signoff/tsurugi_pss_3lane.toml` with its locked
 limits) and build folder (`build/tsurugi_pss_3lane`). Its RTL is that of the
 block with the lane count set to 3, frozen at commit `4a01ea0`, and its
-outline is fixed at 251.748 x 179.820 um. Release 1.3 is its first release.
+outline is fixed at 251.748 x 179.820 um.
 
-It is **not signed off**. `signoff` gives `SIGNOFF PASS`, but the project's
-own clock report holds the port registers to 30 ps about the mean at SS, and
-`u_peak.prefetch_value_reg[4]` is 31.9 ps late. That miss stands in
-`signoff/pending` after three attempts (runs 3lane-first-pass, 3lane-closure
-and 3lane-release). Hold at FF keeps +3.6 ps, short of the 5 ps that its ECO
-aims at, on two of the peak unit's output registers behind the same trunk
-buffer. Both come from the ECO timing the nets that it changes without
-wires, which its second round reduced but did not remove.
+It is **not signed off**. Release 1.4 made a fourth attempt at its port
+registers, this time in the tree stage, which now builds and times their
+clock branches itself, and an ECO that times the nets it changes on wire
+estimates and leaves the clock nets alone (design review, CR-1 to CR-5). The
+clock slew at the port registers is cured (29.5 ps after routing, against
+66.9 ps on trunk nets before), the ECO put no buffer on a clock net, hold at
+FF is +7.5 ps and setup at SS +21.9 ps. But the port registers spread from
+-37.9 to +22.5 ps about the mean at SS after routing, against the project's
+30 ps: the tree stage's placement estimates had them within -15.2 and
++17.2 ps, and five branches that tap trunk nets through long wires came out
+15 to 24 ps earlier once routed. That miss stays in `signoff/pending`. The
+ECO's own hold figures agree with sign-off's within 12.0 ps at worst (2.5 ps
+mean) on the 100 worst FF endpoints and within 3.4 ps on the port
+registers, against a bound of 3 ps.
 
-| figure | limit | result | run |
+| figure | limit | result | run, commit |
 |---|---|---|---|
-| cells, area with macros | 150,000 cells | 74,151 cells, 22,463 um2 | synth-3lane |
-| outline | 45,270 um2 | 251.748 x 179.820 um, 45,269 um2, 1.4:1, 54.1% at the floorplan | 3lane-release |
-| throughput | 4,096 cycles per block | 3,841 | 3lane-release |
-| setup at SS, extracted | 0 ps | +16.8 ps (`gen_slice[0].u_slice.sum_select_reg[3]` to `memory_write_data_reg[168]`) | 3lane-release |
-| hold at SS, TT and FF, both modes | 0 ps (5 ps wanted at FF) | +22.4, +14.2 and +3.6 ps | 3lane-release |
-| port registers about the mean at SS | 30 ps (own), 47.2 ps (sign-off) | 31.9 ps in both (own bound missed, open); 22.7 ps at FF | 3lane-release |
-| routing and DRC | no violation | 0 router violations; deck clean in 94 of 468 windows | 3lane-release |
-| static IR drop | 3% | 1.42% on VDD, 1.04% on VSS (estimate) | 3lane-release |
-| idle standard-cell power | 15% | 1.62% (estimate) | 3lane-release |
-| SLVT share | 32% | 7.59% | 3lane-release |
-| scan | eight chains, flushed | 8 chains of 1,370 and 1,371 flops, each flushed | 3lane-release |
-| sliced registers from their slots | 1 um | 0.702 um | 3lane-release |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 99.0%; 28 of 30, 19 of 20 | 3lane-release |
-| hand-off views | loadable as delivered | four Liberty views read by OpenSTA with no warning, LEF and supply netlist linked by OpenROAD, resolved constraints of both modes equal to sign-off's worst setup and hold at SS, TT and FF (to 0.001 ps) | 3lane-release |
+| cells, area with macros | 150,000 cells | 74,151 cells after synthesis (run synth-3lane), 70,591 logic cells after layout; 23,924 um2 of cells and macros | release-1.4, 6bbb32c |
+| outline | 45,270 um2 | 251.748 x 179.820 um, 45,269 um2 | release-1.4, 6bbb32c |
+| throughput | 4,096 cycles per block | 3,841 | release-1.4, 6bbb32c |
+| setup at SS, extracted | 0 ps (10 ps wanted) | +21.9 ps (`gen_slice[0].u_slice.sum_select_reg[3]` to `memory_write_data_reg[173]`) | release-1.4, 6bbb32c |
+| hold at SS, TT and FF, both modes | 0 ps (5 ps wanted at FF) | +17.6, +21.7 and +7.5 ps, scan inputs included | release-1.4, 6bbb32c |
+| port registers about the mean at SS | 30 ps (own), 47.2 ps (sign-off) | 37.9 ps early (`u_accumulator.gen_slice[0].u_slice.candidate_value_reg[17]`): own bound missed, open; 32.3 ps at FF | release-1.4, 6bbb32c |
+| clock slew | 60 ps | 28.5 ps (sign-off, TT); 29.5 ps at the port registers at SS after routing | release-1.4, 6bbb32c |
+| buffers that the ECO puts on clock nets | none | none | release-1.4, 6bbb32c |
+| ECO hold figures against sign-off at FF | 3 ps | 12.0 ps at worst, 2.5 ps mean (100 worst endpoints); 3.4 ps at worst (163 port registers): missed | release-1.4, 6bbb32c |
+| routing and DRC | no violation | 0 router violations; deck clean in the 94 of 468 windows that it ran on; 42,296 markers in 15 rules that stock blocks break too, not judged | release-1.4, 6bbb32c |
+| static IR drop | 3% | 1.42% on VDD, 1.04% on VSS (estimate) | release-1.4, 6bbb32c |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.7% and 99.0%; 28 of 30, 19 of 20 | release-1.4, 6bbb32c |
+| idle standard-cell power | 15% | 1.52% (estimate) | release-1.4, 6bbb32c |
+| SLVT share | 32% | 7.63% | release-1.4, 6bbb32c |
+| scan | eight chains, flushed | 8 chains of 1,370 and 1,371 flops, each flushed | release-1.4, 6bbb32c |
+| sliced registers from their slots | 1 um | 0.702 um | release-1.4, 6bbb32c |
 
 CI runs the derivative's synthesis, its lock, design and bench checks, and
 `signoff --early` on its synthesized netlist. Its layout stages (about two
-hours at eight threads, two ECO rounds included) and its whole sign-off run
-outside CI, with `make eco-3lane` and `make signoff-3lane`.
+hours at eight threads, one ECO round) and its whole sign-off run outside
+CI, with `make eco-3lane` and `make signoff-3lane`.
 
 ## Targets and results of the block
 
@@ -93,8 +102,8 @@ Figures of run fifth-pass come from `signoff run` of the ECO database
 (`runs/signoff.csv`) and from the own checks in `make signoff`, unless the
 row says otherwise. The stage scripts of that run are those of commit
 `6f41424`, and its views and release scripts those of commit `c5fa45a`.
-The release runs of releases 1.1, 1.2 and 1.3 rebuilt it from the scripts of
-their release commits and gave the same figures.
+The release runs of releases 1.1, 1.2, 1.3 and 1.4 rebuilt it from the
+scripts of their release commits and gave the same figures.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
@@ -139,7 +148,8 @@ signed off.
                      # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
     make picture PICTURE=runs/NAME   # placement and routing pictures of the final database
     make hold-report # hold buffers by endpoint class, at the tree stage and on the final layout
-    make hold-gap    # each ECO round's FF hold figures and the layout's against sign-off's, after make signoff
+    make hold-gap    # the ECO's FF hold figures and the layout's against sign-off's, after make signoff;
+                     # with ECO_WIRE_ESTIMATE the ECO's last figures must agree within HOLD_GAP_LIMIT_PS (3)
     make path-report # the 20 worst setup paths at SS with cell and wire delay and length
     make release-check      # the hand-off views read as the chip level reads them, against sign-off's slacks
     make release RUN=NAME   # checks the views, then the release archive under build/ and handoff/
