@@ -23,8 +23,8 @@ ECO_HOLD_SETUP_MARGIN_PS := 14
 
 # The round times every net that it changes on a placement estimate instead of no wire at all: with
 # no wires, its own figures were up to 27.5 ps better than sign-off's on its 100 worst hold endpoints
-# at FF (run 3lane-closure), and a second round on the first one's extraction had to follow. One round
-# now serves.
+# at FF (run 3lane-closure), and a second round on the first one's extraction had to follow. The round
+# is now the only one; its figures were still up to 12.0 ps above sign-off's (run release-1.4).
 ECO_WIRE_ESTIMATE := 1
 
 # The round leaves every clock net as the tree stage built it; the port registers' branches are the
