@@ -5,9 +5,32 @@ TSURUGI-PSS finds the primary synchronization signal (PSS) of a 5G cell in
 samples captured from two receive antennas. For every block of 128 new sample
 pairs it correlates both antennas against three root sequences at seven
 frequency offsets, squares the magnitudes and accumulates 21 delay profiles of
-512 delays over up to 16 search occasions. After the last occasion it reports
-each profile's largest value and its delay. The block is one flat ASAP7 hard
-macro with one clock, ``clk``, at 943 ps (1.06 GHz).
+512 delays over up to 16 search occasions (32 in the revision
+``tsurugi_pss_eco1``). After the last occasion it reports each profile's
+largest value and its delay. The block is one flat ASAP7 hard macro with one
+clock, ``clk``, at 943 ps (1.06 GHz).
+
+Occasion limit
+~~~~~~~~~~~~~~
+
+Two functions share one RTL. They differ only in the width of the CONFIG
+header's occasion field:
+
+================================== ================ ====================== =====================
+design                             occasion field   occasions per search   updates of an
+                                                                           accumulator
+================================== ================ ====================== =====================
+``tsurugi_pss`` (the block)        bits 3:0         1 to 16                32 at most
+``tsurugi_pss_3lane`` (derivative) bits 3:0         1 to 16                32 at most
+``tsurugi_pss_eco1`` (revision)    bits 4:0         1 to 32                64 at most
+================================== ================ ====================== =====================
+
+The RTL takes the field's width from the define ``TSURUGI_PSS_OCCASION_BITS``
+(4 unless the design description sets it; the revision sets 5). In the block
+and the derivative, CONFIG bit 4 is ignored like the other unlisted header
+bits. The revision is the block's released layout with this change made as an
+ECO; every other field, rule, format, the schedule and the throughput are the
+same in all three designs.
 
 The port-level behaviour that a testbench checks is in the interface
 specification. This document covers the function, the number formats, the
@@ -156,13 +179,15 @@ Accumulation
 ~~~~~~~~~~~~
 
 Each of the 21 profiles (3 roots by 7 offsets) holds 512 accumulators. An
-accumulator gets one magnitude per antenna per occasion, 32 updates at most.
-The first update of each accumulator in a search replaces its value and every
-later update adds with saturation at ``2^18 - 1``. Note that 32 magnitudes of
+accumulator gets one magnitude per antenna per occasion: 32 updates at most in
+the block and the derivative, 64 in the revision. The first update of each
+accumulator in a search replaces its value and every later update adds with
+saturation at ``2^18 - 1``. In the block and the derivative, 32 magnitudes of
 at most 8191 sum to 262,112, which is below ``2^18 - 1 = 262,143``, so the
-saturation can't be reached through the ports. It is kept to guard against a
-change of the occasion limit and is covered by a directed test in
-``tests/unit`` that drives the slice directly.
+saturation can't be reached through the ports there; a directed test in
+``tests/unit`` drives the slice directly. In the revision, 64 magnitudes can
+sum to 524,224, so a search of more than 16 occasions can saturate an
+accumulator, and the saturated value ``2^18 - 1`` then reaches the report.
 
 Peaks
 ~~~~~
@@ -184,7 +209,9 @@ carries ``tlast``. A header beat with ``tlast`` is a packet without payload.
 =========== ========= ================================================================
 type code   packet    header fields
 =========== ========= ================================================================
-``0x0001``  CONFIG    bits 3:0 occasion count minus one (1 to 16), bits 10:8 product shift
+``0x0001``  CONFIG    bits 3:0 occasion count minus one (1 to 16), bits 10:8 product shift;
+                      in the revision ``tsurugi_pss_eco1``, bits 4:0 occasion count minus one
+                      (1 to 32)
 ``0x0002``  ROOTS     none
 ``0x0003``  SAMPLES   none
 other       unknown   none, the packet is dropped through ``tlast``

@@ -3,7 +3,9 @@
 // ring (two pairs a word), pads a short occasion with zero pairs and drops what the packet
 // rules drop. A CONFIG or ROOTS header that meets a running search stays at the head until
 // the sequencer has drained and ended that search.
-module pss_parser (
+module pss_parser #(
+  parameter int OCCASION_BITS = 4
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        head_valid,
@@ -21,7 +23,7 @@ module pss_parser (
   output logic [7:0]  root_address,
   output logic [47:0] root_data,
   output logic        config_take,
-  output logic [3:0]  occasion_last,
+  output logic [OCCASION_BITS-1:0] occasion_last,
   output logic [2:0]  product_shift,
   output logic        abort_request,
   output logic        final_received,
@@ -55,7 +57,7 @@ module pss_parser (
   // Occasion progress
   logic [9:0] pair_count;
   logic       pairs_full;
-  logic [3:0] occasion;
+  logic [OCCASION_BITS-1:0] occasion;
   logic       last_occasion;
   logic       last_pair;
 
@@ -175,7 +177,7 @@ module pss_parser (
     else if (config_take)
       occasion <= '0;
     else if (occasion_end)
-      occasion <= occasion + 4'd1;
+      occasion <= occasion + OCCASION_BITS'(1);
   end
 
   // Root bin counter
@@ -201,7 +203,7 @@ module pss_parser (
       product_shift <= '0;
     end
     else if (config_take) begin
-      occasion_last <= head_data[3:0];
+      occasion_last <= head_data[OCCASION_BITS-1:0];
       product_shift <= head_data[10:8];
     end
   end

@@ -5,12 +5,13 @@
 // every lane gets its 256 inputs on consecutive cycles. The spectrum stream reads the antennas'
 // words on alternate cycles, two words ahead, and holds one row for columns whose offset wraps.
 module pss_sequencer #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  parameter int OCCASION_BITS = 4
 ) (
   input  logic                clk,
   input  logic                rst,
   input  logic                config_take,
-  input  logic [3:0]          occasion_last,
+  input  logic [OCCASION_BITS-1:0] occasion_last,
   input  logic                abort_request,
   input  logic                final_received,
   output logic                search_active,
@@ -142,10 +143,10 @@ module pss_sequencer #(
   logic [7:0] count;
 
   logic [1:0] forward_block;
-  logic [3:0] forward_occasion;
+  logic [OCCASION_BITS-1:0] forward_occasion;
   logic       forwards_done;
   logic [1:0] correlation_block;
-  logic [3:0] correlation_occasion;
+  logic [OCCASION_BITS-1:0] correlation_occasion;
   logic       correlations_done;
   logic       spectrum_complete;
   logic       drained;
@@ -201,7 +202,7 @@ module pss_sequencer #(
       period_correlate <= start_correlate;
       period_forward <= start_forward;
       period_block <= correlation_block;
-      period_first_occasion <= correlation_occasion == 4'd0;
+      period_first_occasion <= correlation_occasion == OCCASION_BITS'(0);
       period_last_occasion <= correlation_occasion == occasion_last;
       period_forward_block <= forward_block;
     end
@@ -217,7 +218,7 @@ module pss_sequencer #(
     else if (start_forward) begin
       forward_block <= forward_block + 2'd1;
       if (forward_block == 2'd3)
-        forward_occasion <= forward_occasion + 4'd1;
+        forward_occasion <= forward_occasion + OCCASION_BITS'(1);
       forwards_done <= (forward_block == 2'd3) & (forward_occasion == occasion_last);
     end
   end
@@ -231,7 +232,7 @@ module pss_sequencer #(
     else if (start_correlate) begin
       correlation_block <= correlation_block + 2'd1;
       if (correlation_block == 2'd3)
-        correlation_occasion <= correlation_occasion + 4'd1;
+        correlation_occasion <= correlation_occasion + OCCASION_BITS'(1);
       correlations_done <= (correlation_block == 2'd3) & (correlation_occasion == occasion_last);
     end
   end

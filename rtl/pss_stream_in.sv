@@ -4,7 +4,8 @@
 // that finds the front end asleep is dropped here. The other gates follow the registered busy
 // flags of their units, and every gate is open while reset is asserted.
 module pss_stream_in #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  parameter int OCCASION_BITS = 4
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -31,7 +32,7 @@ module pss_stream_in #(
   output logic [7:0]       root_address,
   output logic [47:0]      root_data,
   output logic             config_take,
-  output logic [3:0]       occasion_last,
+  output logic [OCCASION_BITS-1:0] occasion_last,
   output logic [2:0]       product_shift,
   output logic             abort_request,
   output logic             final_received
@@ -186,7 +187,9 @@ module pss_stream_in #(
   );
 
   // Packet parser
-  pss_parser u_parser (
+  pss_parser #(
+    .OCCASION_BITS (OCCASION_BITS)
+  ) u_parser (
     .clk              (front_clk),
     .rst              (rst),
     .head_valid       (head_valid),

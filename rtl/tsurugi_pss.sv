@@ -5,8 +5,15 @@
 `define TSURUGI_PSS_LANES 2
 `endif
 
+// CONFIG bits 3:0 hold the occasion count minus one (1 to 16 occasions). The revision tsurugi_pss_eco1
+// sets TSURUGI_PSS_OCCASION_BITS to 5 in its design description, so that bits 4:0 hold it (1 to 32).
+`ifndef TSURUGI_PSS_OCCASION_BITS
+`define TSURUGI_PSS_OCCASION_BITS 4
+`endif
+
 module tsurugi_pss #(
-  parameter int LANES = `TSURUGI_PSS_LANES
+  parameter int LANES = `TSURUGI_PSS_LANES,
+  parameter int OCCASION_BITS = `TSURUGI_PSS_OCCASION_BITS
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -56,7 +63,7 @@ module tsurugi_pss #(
   logic        report_start;
   logic        report_done;
   logic        config_take;
-  logic [3:0]  occasion_last;
+  logic [OCCASION_BITS-1:0] occasion_last;
   logic [2:0]  product_shift;
   logic        abort_request;
   logic        final_received;
@@ -110,7 +117,8 @@ module tsurugi_pss #(
   logic [8:0]  result_delay;
 
   pss_stream_in #(
-    .LANES (LANES)
+    .LANES         (LANES),
+    .OCCASION_BITS (OCCASION_BITS)
   ) u_stream_in (
     .clk              (clk),
     .rst              (rst),
@@ -185,7 +193,8 @@ module tsurugi_pss #(
   );
 
   pss_sequencer #(
-    .LANES (LANES)
+    .LANES         (LANES),
+    .OCCASION_BITS (OCCASION_BITS)
   ) u_sequencer (
     .clk                    (front_clk),
     .rst                    (rst),

@@ -32,7 +32,7 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs {*}$macro_libs
 
 # RTL
 # The macros' own simulation models stay out, so each macro remains a black box from its Liberty.
-set slang_args [list --top $top -G LANES=$::env(LANES) -D SYNTHESIS --ignore-assertions]
+set slang_args [list --top $top -G LANES=$::env(LANES) -G OCCASION_BITS=$::env(OCCASION_BITS) -D SYNTHESIS --ignore-assertions]
 foreach macro $macros {
   lappend slang_args --blackboxed-module $macro
 }
