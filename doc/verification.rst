@@ -248,3 +248,71 @@ Mutant 92, final flag of accumulator slice 2 (``pss_accumulator_slice.sv``)
   earlier sum equal to the largest final sum belongs to a delay whose final
   sum is equal too. The extra candidates never win, and the running peaks
   clear at the start of every search, so the report stays the same.
+
+Revision bench
+--------------
+
+The revision ``tsurugi_pss_eco1`` reads CONFIG bits 4:0 as the occasion count
+minus one (specification, Occasion limit). Its design description runs the
+main testbench on nine of the block's cases as they are and on three cases of
+its own in ``tests/cases/eco1``, selected with
+``+cases=tests/cases/eco1 +test=NAME``. ``model/make_cases.py`` writes them
+with a five-bit occasion field, and its ``--check`` compares them along with
+the block's. The block's ``packets`` case tests the ignored header bits with a
+CONFIG header whose bit 4 is set, which the revision reads as a search of 18
+occasions, so the revision runs its own ``packets`` case in its place.
+
+=========== ==========================================================================================
+run         what it shows
+=========== ==========================================================================================
+``packets`` the block's ``packets`` case with the CONFIG header fields ``0xFFFF_FFFF_FDE1``, so bit 4 is clear and every ignored bit (47:11 and 7:5) is set, giving the block's results
+``levels``  a search of one occasion with bit 4 clear and then one of 17 (field ``0x10``), each occasion holding root 0 at offset -2 and delay 70, clipped on both antennas at product shift 4, so the reports give 16,382 and the saturated 262,143
+``tie``     a search of 32 occasions (field ``0x1F``) with root 1 at offset +1 clipped on antenna 0 at delay 1 and on antenna 1 at delay 16, where both sums saturate with the 32nd occasion and the report gives delay 1
+=========== ==========================================================================================
+
+Every occasion of ``levels`` clips at the peak, so the 17th occasion is the
+one that takes the sum past ``2^18 - 1``, and a search that lost an occasion
+would report 262,112. In ``tie`` both sums are still below the limit and
+differ after 31 occasions. Delay 16 is written before delay 1, so the report
+also shows that an equal saturated value at a smaller delay takes the peak.
+
+The occasions of ``levels`` and ``tie`` are SAMPLES packets of 480 pairs,
+which the block pads to 640. An occasion takes four block periods whatever its
+length, so a shorter packet saves beats but no cycles, and 480 pairs keep both
+runs inside the main testbench's watchdog of 100,000 cycles plus 48 a beat.
+
+The main testbench is locked, and it counts the occasions of a search from
+CONFIG bits 3:0 alone. It takes the second search of ``levels`` for one
+occasion and the search of ``tie`` for 16, and when the block goes on taking
+SAMPLES beats after that many, the bench ends the run with ``s_axis_tready is
+high ... after the last occasion's tlast, before the report has left``. Both
+runs fail this way on the revision's RTL and stay in its list until the bench
+reads the revision's field. The other ten runs pass, and the twelve take about
+6 s together.
+
+We check the revision's cases with a stand-in. ``tests/eco1/run.sh`` builds
+``tests/eco1/tb_eco1.sv`` with Verilator on the revision's RTL, macro models
+and clock gate model with the design description's defines, or on the design
+files named on its command line, such as a netlist with its cell and macro
+models. The bench plays a case's beats at one a cycle while ``s_axis_tready``
+is high, holds ``m_axis_tready`` high and compares every result beat with
+``results.hex``. It fails on a difference, an extra result beat, a stall of
+60,000 cycles, or a case that asks for a reset or a slow source, which it does
+not drive. It checks no port rule. The script runs ``levels`` once more
+against ``tests/cases/eco1_bad/levels/results.hex``, where
+``model/make_cases.py`` lowers the saturated value to 262,142, and that run
+must fail on the compared beat and not on a stall or a missing file.
+
+================================ ======================= ====================================
+run                              main testbench          stand-in on the RTL
+================================ ======================= ====================================
+``packets``                      pass                    pass, 47,999 cycles
+``levels``                       fail at 23,773.502 ns   pass, 408,673 cycles
+``tie``                          fail at 310,059.815 ns  pass, 722,705 cycles
+``levels``, altered results      not run                 fail at result beat 22, as it must
+================================ ======================= ====================================
+
+The four stand-in runs take about 3 s on the RTL. Built without the
+revision's define, the stand-in passes ``packets`` and fails ``levels`` and
+``tie`` at their first report beat that differs, so it does see the occasion
+field.

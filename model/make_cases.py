@@ -1,4 +1,5 @@
-"""Writes the top-level test cases into tests/cases, or checks them with --check."""
+"""Writes the top-level test cases into tests/cases, those of the revision tsurugi_pss_eco1 into
+tests/cases/eco1, or checks them with --check."""
 
 import argparse
 import pathlib
@@ -34,14 +35,16 @@ def noise(rng, rms, count):
 
 
 def pss_occasion(rng, root, offset, delay, level=600.0, noise_rms=300.0, pairs=model.OCCASION_PAIRS):
-    """Sample pairs of one occasion with a PSS at a delay and frequency offset on both antennas."""
+    """Sample pairs of one occasion with a PSS at a frequency offset on both antennas, at one delay or one per antenna."""
     occasion = np.zeros((pairs, model.ANTENNAS), dtype=complex)
     reference = model.pss_reference(root)
     time = np.arange(pairs)
+    delays = np.broadcast_to(delay, model.ANTENNAS)
     for antenna in range(model.ANTENNAS):
+        start = int(delays[antenna])
         signal = np.zeros(pairs, dtype=complex)
-        length = min(len(reference), pairs - delay)
-        signal[delay:delay + length] = level * reference[:length] * np.exp(2j * np.pi * rng.uniform())
+        length = min(len(reference), pairs - start)
+        signal[start:start + length] = level * reference[:length] * np.exp(2j * np.pi * rng.uniform())
         signal *= np.exp(2j * np.pi * offset * time / model.POINTS)
         occasion[:, antenna] = quantize(signal + noise(rng, noise_rms, pairs))
     return occasion
@@ -124,7 +127,8 @@ def unknown_packet(code, payload):
 class Case:
     """Beats and control words of one top-level test."""
 
-    def __init__(self):
+    def __init__(self, occasion_bits=model.OCCASION_BITS):
+        self.occasion_bits = occasion_bits
         self.beats = []
         self.control = {}
         self.gaps = []
@@ -138,7 +142,7 @@ class Case:
     def results(self):
         """Result beats that the model expects the sink to accept."""
         resets = [self.control[word] for word in (2, 4) if word in self.control]
-        return model.run_case(self.beats, resets, self.control.get(6))
+        return model.run_case(self.beats, resets, self.control.get(6), self.occasion_bits)
 
     def files(self):
         """Text of beats.hex, results.hex and control.hex."""
@@ -245,9 +249,12 @@ def reset():
     return case
 
 
-def packets():
+PACKETS_CONFIG = 0x0000_00C0_0000_F5F1
+
+
+def packets(config_fields=PACKETS_CONFIG, occasion_bits=model.OCCASION_BITS):
     rng = np.random.default_rng(105)
-    case = Case()
+    case = Case(occasion_bits)
 
     # payload where a header is expected
     case.add([(0, 0x123456789ABC), (1, 0x0000FEDCBA987654), (0, 0)])
@@ -268,7 +275,7 @@ def packets():
     case.add([model.header_beat(0xFFFF, last=True)])
 
     # config with payload
-    case.add([model.header_beat(model.PACKET_CONFIG, 0x0000_00C0_0000_F5F1), (0, 0x7), (1, 0x0003_0000_0000_0000)])
+    case.add([model.header_beat(model.PACKET_CONFIG, config_fields), (0, 0x7), (1, 0x0003_0000_0000_0000)])
 
     # short and long samples in one search, an unknown packet between them
     case.add(samples_packet(pss_occasion(rng, root=1, offset=2, delay=250, pairs=400)))
@@ -425,6 +432,89 @@ def abort_sweep():
     return case
 
 
+# Revision cases
+
+# Bit 4 is an occasion bit in the revision, so its CONFIG with payload sets every other ignored bit instead.
+REVISION_PACKETS_CONFIG = 0x0000_FFFF_FFFF_FDE1
+
+# An occasion takes four block periods whatever its length, while the main testbench allows a run 48 cycles
+# a beat and 100,000 more, so the long searches send 480 of the 640 pairs and the block pads the rest.
+SHORT_PAIRS = 480
+SATURATION_SHIFT = 4
+LEVELS_SEARCHES = (1, 17)
+TIE_DELAYS = (1, 16)
+
+
+def revision_packets():
+    return packets(REVISION_PACKETS_CONFIG, model.REVISION_OCCASION_BITS)
+
+
+def clipping_occasion(rng):
+    """Root 0 at offset -2 and delay 70, clipping on both antennas at product shift 4."""
+    return pss_occasion(rng, root=0, offset=-2, delay=70, pairs=SHORT_PAIRS)
+
+
+def levels_occasions():
+    """Occasions of each search of the revision's levels case."""
+    rng = np.random.default_rng(111)
+    return [[clipping_occasion(rng) for _ in range(count)] for count in LEVELS_SEARCHES]
+
+
+def revision_levels():
+    case = Case(model.REVISION_OCCASION_BITS)
+    case.add(roots_packet(pss_roots()))
+
+    # bit 4 clear, then set
+    for occasions in levels_occasions():
+        case.add([model.config_beat(len(occasions), SATURATION_SHIFT, model.REVISION_OCCASION_BITS)])
+        for occasion in occasions:
+            case.add(samples_packet(occasion))
+    return case
+
+
+def split_tie_occasion(rng):
+    """Root 1 at offset +1, clipping on antenna 0 at delay 1 and on antenna 1 at delay 16."""
+    return pss_occasion(rng, root=1, offset=1, delay=TIE_DELAYS, pairs=SHORT_PAIRS)
+
+
+def tie_occasions():
+    rng = np.random.default_rng(112)
+    return [split_tie_occasion(rng) for _ in range(32)]
+
+
+def revision_tie():
+    case = Case(model.REVISION_OCCASION_BITS)
+    case.add(roots_packet(pss_roots()))
+    occasions = tie_occasions()
+    case.add([model.config_beat(len(occasions), SATURATION_SHIFT, model.REVISION_OCCASION_BITS)])
+    for occasion in occasions:
+        case.add(samples_packet(occasion))
+    return case
+
+
+class AlteredResults:
+    """A results.hex alone, one beat changed, for the revision's stand-in bench to fail on."""
+
+    def __init__(self, results, index, data):
+        self.results = list(results)
+        self.results[index] = (self.results[index][0], data)
+
+    def files(self):
+        return {"results.hex": hex_lines(f"{last:01x}{data:016x}" for last, data in self.results)}
+
+
+def saturated_beat(results):
+    """Index of the first result beat whose peak value is 2^18 - 1."""
+    limit = model.ACCUMULATOR_LIMIT
+    return next(index for index, (_, data) in enumerate(results) if data & limit == limit)
+
+
+def bad_levels():
+    results = revision_levels().results()
+    index = saturated_beat(results)
+    return AlteredResults(results, index, results[index][1] - 1)
+
+
 CASES = {
     "workload": workload,
     "backpressure": backpressure,
@@ -439,23 +529,41 @@ CASES = {
 }
 
 
+REVISION_CASES = {
+    "packets": revision_packets,
+    "levels": revision_levels,
+    "tie": revision_tie,
+}
+
+ALTERED_CASES = {
+    "levels": bad_levels,
+}
+
+CASE_SETS = {
+    CASES_DIRECTORY: CASES,
+    CASES_DIRECTORY / "eco1": REVISION_CASES,
+    CASES_DIRECTORY / "eco1_bad": ALTERED_CASES,
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="compare with the committed cases")
     arguments = parser.parse_args()
 
     differences = []
-    for name, build in CASES.items():
-        folder = CASES_DIRECTORY / name
-        for file_name, text in build().files().items():
-            path = folder / file_name
-            if arguments.check:
-                if not path.exists() or path.read_text() != text:
-                    differences.append(str(path))
-                continue
-            folder.mkdir(parents=True, exist_ok=True)
-            path.write_text(text)
-        print(f"{name}: {'checked' if arguments.check else 'written'}")
+    for root, builders in CASE_SETS.items():
+        for name, build in builders.items():
+            folder = root / name
+            for file_name, text in build().files().items():
+                path = folder / file_name
+                if arguments.check:
+                    if not path.exists() or path.read_text() != text:
+                        differences.append(str(path))
+                    continue
+                folder.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+            print(f"{folder.relative_to(CASES_DIRECTORY)}: {'checked' if arguments.check else 'written'}")
 
     for path in differences:
         print(f"differs: {path}")

@@ -15,6 +15,8 @@ ANTENNAS = 2
 POWER_LIMIT = 8191
 ACCUMULATOR_LIMIT = (1 << 18) - 1
 REPORT_BEATS = ROOTS * OFFSETS
+OCCASION_BITS = 4
+REVISION_OCCASION_BITS = 5
 
 PACKET_CONFIG = 0x0001
 PACKET_ROOTS = 0x0002
@@ -317,9 +319,16 @@ def header_beat(code, fields=0, last=False):
     return (int(bool(last)), (code & 0xFFFF) << 48 | fields)
 
 
-def config_beat(occasions, shift):
+def config_beat(occasions, shift, occasion_bits=OCCASION_BITS):
     """CONFIG header beat without payload."""
-    return header_beat(PACKET_CONFIG, (occasions - 1) & 0xF | (shift & 7) << 8, last=True)
+    if not 1 <= occasions <= 1 << occasion_bits:
+        raise ValueError(f"{occasions} occasions do not fit a field of {occasion_bits} bits")
+    return header_beat(PACKET_CONFIG, occasions - 1 | (shift & 7) << 8, last=True)
+
+
+def occasion_count(data, occasion_bits=OCCASION_BITS):
+    """Occasions of a search from the occasion field of a CONFIG header."""
+    return (data & ((1 << occasion_bits) - 1)) + 1
 
 
 def pack_roots(bins):
@@ -353,7 +362,8 @@ def unpack_pair(data):
 class Block:
     """Packet-level behaviour of the block as seen at its ports."""
 
-    def __init__(self):
+    def __init__(self, occasion_bits=OCCASION_BITS):
+        self.occasion_bits = occasion_bits
         self.roots = np.zeros((POINTS, ROOTS), dtype=complex)
         self.reset()
 
@@ -385,7 +395,7 @@ class Block:
         self.index = 0
         self.packet = "unknown"
         if code == PACKET_CONFIG:
-            self.search = Search((data & 0xF) + 1, data >> 8 & 7)
+            self.search = Search(occasion_count(data, self.occasion_bits), data >> 8 & 7)
             self.packet = "config"
         elif code == PACKET_ROOTS:
             self.search = None
@@ -417,9 +427,9 @@ class Block:
         return report_beats(peaks)
 
 
-def run_case(beats, input_resets=(), result_reset=None):
+def run_case(beats, input_resets=(), result_reset=None, occasion_bits=OCCASION_BITS):
     """Result beats accepted by the sink, given resets before beat indices and after a result count."""
-    block = Block()
+    block = Block(occasion_bits)
     results = []
     pending = result_reset
     for number, (last, data) in enumerate(beats):

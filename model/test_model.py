@@ -138,6 +138,24 @@ def test_accumulator_saturates():
     assert list(total) == [model.ACCUMULATOR_LIMIT, 205]
 
 
+@pytest.mark.parametrize("occasion_bits, largest", [(4, 262112), (5, model.ACCUMULATOR_LIMIT)])
+def test_largest_sum_of_a_search(occasion_bits, largest):
+    total = None
+    for _ in range(2 << occasion_bits):
+        total = model.accumulate(total, np.array([model.POWER_LIMIT]), total is None)
+    assert total[0] == largest
+
+
+def test_saturation_takes_seventeen_occasions():
+    total = None
+    sums = []
+    for _ in range(34):
+        total = model.accumulate(total, np.array([model.POWER_LIMIT]), total is None)
+        sums.append(int(total[0]))
+    assert sums[31] == 262112
+    assert sums[32] == sums[33] == model.ACCUMULATOR_LIMIT
+
+
 def test_peak_rule():
     profile = np.zeros(512, dtype=np.int64)
     assert model.profile_peak(profile) == (0, 0)
@@ -283,6 +301,32 @@ def test_config_fields_and_payload(stimulus):
     assert model.run_case(beats) == expected
 
 
+# Occasion field
+
+def test_config_beat_occasion_field():
+    assert model.config_beat(16, 5)[1] & 0x1F == 0x0F
+    assert model.config_beat(17, 5, model.REVISION_OCCASION_BITS)[1] & 0x1F == 0x10
+    assert model.config_beat(32, 5, model.REVISION_OCCASION_BITS)[1] & 0x1F == 0x1F
+    for occasions, occasion_bits in [(0, 4), (17, 4), (0, 5), (33, 5)]:
+        with pytest.raises(ValueError):
+            model.config_beat(occasions, 5, occasion_bits)
+
+
+def test_occasion_count():
+    header = model.header_beat(model.PACKET_CONFIG, 0x0511)[1]
+    assert model.occasion_count(header) == 2
+    assert model.occasion_count(header, model.REVISION_OCCASION_BITS) == 18
+
+
+def test_config_bit_4(stimulus):
+    roots, first, second, expected = stimulus
+    for fields, revision_expected in [(0xABCD_0000_F5F1, []), (cases.REVISION_PACKETS_CONFIG, expected)]:
+        beats = cases.roots_packet(roots) + [model.header_beat(model.PACKET_CONFIG, fields), (0, 7), (1, 0x0001 << 48)]
+        beats += cases.samples_packet(first) + cases.samples_packet(second)
+        assert model.run_case(beats) == expected
+        assert model.run_case(beats, occasion_bits=model.REVISION_OCCASION_BITS) == revision_expected
+
+
 def test_resets(stimulus):
     roots, first, second, expected = stimulus
     beats = cases.roots_packet(roots) + search_beats([first, second])
@@ -326,8 +370,87 @@ def test_levels_case_saturates_both_transforms():
     assert all(inverse.values())
 
 
+# Revision cases
+
+def padded(occasion):
+    return np.vstack([occasion, np.zeros((model.OCCASION_PAIRS - len(occasion), model.ANTENNAS))])
+
+
+def config_headers(beats):
+    headers = []
+    expect_header = True
+    for last, data in beats:
+        if expect_header:
+            if data >> 48 == 0:
+                continue
+            expect_header = False
+            if data >> 48 == model.PACKET_CONFIG:
+                headers.append(data)
+        expect_header = bool(last)
+    return headers
+
+
+def report_value(results, report, root, offset):
+    _, data = results[model.REPORT_BEATS * report + 7 * root + offset + 3]
+    return data & model.ACCUMULATOR_LIMIT, data >> 32 & 0x1FF
+
+
+def test_revision_packets_case():
+    revision = cases.revision_packets()
+    header = config_headers(revision.beats)[0]
+    assert header & 0x1F == 0x01
+    assert header & 0xFFFF_FFFF_F8E0 == 0xFFFF_FFFF_F8E0
+    assert revision.results() == cases.packets().results()
+
+
+def test_revision_levels_case():
+    case = cases.revision_levels()
+    results = case.results()
+    assert [header & 0x1F for header in config_headers(case.beats)] == [0x00, 0x10]
+    assert report_value(results, 0, 0, -2) == (2 * model.POWER_LIMIT, 70)
+    assert report_value(results, 1, 0, -2) == (model.ACCUMULATOR_LIMIT, 70)
+    assert model.run_case(case.beats) != results
+
+    # every occasion clips at delay 70, so 16 of them would stop at 262,112
+    for occasions in cases.levels_occasions():
+        for occasion in occasions:
+            magnitude = model.occasion_powers(padded(occasion), cases.pss_roots(), cases.SATURATION_SHIFT)
+            assert list(magnitude[:, 0, 1, 70]) == [model.POWER_LIMIT] * 2
+
+
+def test_revision_tie_case():
+    case = cases.revision_tie()
+    results = case.results()
+    assert [header & 0x1F for header in config_headers(case.beats)] == [0x1F]
+    assert report_value(results, 0, 1, 1) == (model.ACCUMULATOR_LIMIT, 1)
+
+    search = model.Search(32, cases.SATURATION_SHIFT)
+    for number, occasion in enumerate(cases.tie_occasions()):
+        search.add(padded(occasion), cases.pss_roots())
+        tied = search.total[1, 4, list(cases.TIE_DELAYS)]
+        if number == 15:
+            assert tied.max() < model.ACCUMULATOR_LIMIT
+        if number == 30:
+            assert tied.max() < model.ACCUMULATOR_LIMIT and tied[0] != tied[1]
+    assert list(tied) == [model.ACCUMULATOR_LIMIT] * 2
+
+    # delay 16 is written first, so delay 1 takes the peak on an equal value
+    order = model.processing_order()
+    assert order.index(16) < order.index(1)
+
+
+def test_bad_levels_differs_in_the_saturated_beat():
+    good = cases.revision_levels().results()
+    bad = cases.bad_levels().results
+    changed = [index for index in range(len(good)) if good[index] != bad[index]]
+    assert len(bad) == len(good) and len(changed) == 1
+    assert good[changed[0]][1] & model.ACCUMULATOR_LIMIT == model.ACCUMULATOR_LIMIT
+    assert bad[changed[0]][1] & model.ACCUMULATOR_LIMIT == model.ACCUMULATOR_LIMIT - 1
+
+
 def test_committed_cases_are_current():
-    for name, build in cases.CASES.items():
-        for file_name, text in build().files().items():
-            path = cases.CASES_DIRECTORY / name / file_name
-            assert path.read_text() == text, path
+    for root, builders in cases.CASE_SETS.items():
+        for name, build in builders.items():
+            for file_name, text in build().files().items():
+                path = root / name / file_name
+                assert path.read_text() == text, path
