@@ -26,12 +26,15 @@ THREADS ?= 8
 read_design = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))'))
 # The lane count is the RTL's default (2) unless the design description defines TSURUGI_PSS_LANES.
 LANES ?= $(call read_design,dict(d.split("=", 1) for d in design.get("defines") or []).get("TSURUGI_PSS_LANES", 2))
+# The width of CONFIG's occasion field is the RTL's default (4 bits) unless the design description defines
+# TSURUGI_PSS_OCCASION_BITS (the revision tsurugi_pss_eco1: 5).
+OCCASION_BITS ?= $(call read_design,dict(d.split("=", 1) for d in design.get("defines") or []).get("TSURUGI_PSS_OCCASION_BITS", 4))
 # A derivative's own stage settings (flow/NAME.mk); the block leaves them empty.
 FLOW_SETTINGS := FLOORPLAN_DIE FLOORPLAN_SHORT_ROW_UM CTS_PORT_BRANCHES ECO_HOLD_MARGIN_PS ECO_HOLD_SCAN ECO_HOLD_SETUP_MARGIN_PS \
-  ECO_PORT_SLEW_FIRST ECO_ROUNDS ECO_WIRE_ESTIMATE ECO_PORT_CLOCKS
+  ECO_PORT_SLEW_FIRST ECO_ROUNDS ECO_WIRE_ESTIMATE ECO_PORT_CLOCKS ECO_BASE
 $(foreach setting,$(FLOW_SETTINGS),$(eval $(setting) ?=))
 SIGNOFF_LIMITS := signoff/$(NAME).limits.toml
-export FLOW_BUILD THREADS LANES DESIGN_JSON SIGNOFF_LIMITS $(FLOW_SETTINGS)
+export FLOW_BUILD THREADS LANES OCCASION_BITS DESIGN_JSON SIGNOFF_LIMITS $(FLOW_SETTINGS)
 RTL_FILES := $(call read_design," ".join(design["files"]))
 RTL_INCLUDES := $(call read_design," ".join(design["inc"] or []))
 CLOCK_PERIOD_PS := $(call read_design,round(design["clocks"][0]["period_ns"] * 1000))
@@ -52,14 +55,14 @@ endef
 # A stage's scripts: its own and the flow scripts that it names
 stage_scripts = flow/scripts/$(1).tcl $(sort $(shell grep -ho 'flow/scripts/[[:alnum:]_]*\.\(tcl\|py\)' flow/scripts/$(1).tcl 2>/dev/null))
 
-.PHONY: all synth floorplan pdn place ci-place test ci clean FORCE
+.PHONY: all synth floorplan pdn place ci-place test ci ci-derivative ci-revision clean FORCE
 
 all: place
 
 # Synthesis
 $(FLOW_BUILD)/1_synth.sha: FORCE
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing" >&2; exit 1; }
-	$(call stamp,flow/scripts/synth.tcl $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))),LANES=$(LANES) $(SYNTH_FIELDS))
+	$(call stamp,flow/scripts/synth.tcl $(RTL_FILES) $(wildcard $(addsuffix /*,$(RTL_INCLUDES))),LANES=$(LANES) $(if $(filter-out 4,$(OCCASION_BITS)),OCCASION_BITS=$(OCCASION_BITS) )$(SYNTH_FIELDS))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.sha
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -76,8 +79,16 @@ eco_SETTINGS := $(ECO_HOLD_MARGIN_PS) $(ECO_HOLD_SCAN) $(ECO_HOLD_SETUP_MARGIN_P
   $(ECO_WIRE_ESTIMATE) $(ECO_PORT_CLOCKS)
 
 # A second ECO round starts from the first one's database and extraction.
-eco_AFTER = $(if $(filter 2,$(ECO_ROUNDS)),ECO_ROUND=2 openroad -exit -no_init -no_splash -threads $(THREADS) \
+eco_AFTER = $(if $(filter 2,$(ECO_ROUNDS)),ECO_ROUND=2 flock $(ROUTE_LOCK) openroad -exit -no_init -no_splash -threads $(THREADS) \
   -log $(FLOW_BUILD)/logs/eco_round2.log flow/scripts/eco.tcl)
+
+# Detailed routing
+# The block's routing peaks at about 24 GB and the derivative's at about 32 GB, so two of them at once
+# overrun the machine's 48 GB. Every stage that routes takes one lock file beside the designs' build
+# folders, and a second design's routing waits for the first.
+ROUTE_LOCK := $(dir $(FLOW_BUILD))detailed_route.lock
+ROUTE_STAGES := route eco
+with_route_lock = $(if $(filter $(1),$(ROUTE_STAGES)),flock $(ROUTE_LOCK))
 
 define openroad_stage
 $(FLOW_BUILD)/$(basename $(2)).sha: $(FLOW_BUILD)/$(3) FORCE
@@ -86,7 +97,7 @@ $(FLOW_BUILD)/$(basename $(2)).sha: $(FLOW_BUILD)/$(3) FORCE
 $(FLOW_BUILD)/$(2): $(FLOW_BUILD)/$(basename $(2)).sha
 	@mkdir -p $(FLOW_BUILD)/logs
 	@rm -f $$@
-	openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_BUILD)/logs/$(1).log flow/scripts/$(1).tcl
+	$(call with_route_lock,$(1)) openroad -exit -no_init -no_splash -threads $(THREADS) -log $(FLOW_BUILD)/logs/$(1).log flow/scripts/$(1).tcl
 	$$($(1)_AFTER)
 	@test -f $$@ || { echo "flow/scripts/$(1).tcl wrote no $$@" >&2; exit 1; }
 
@@ -100,14 +111,57 @@ $(eval $(call openroad_stage,scan_stitch,4_1_scan.odb,4_place.odb))
 $(eval $(call openroad_stage,cts,4_2_cts.odb,4_1_scan.odb))
 $(eval $(call openroad_stage,route,5_route.odb,4_2_cts.odb))
 $(eval $(call openroad_stage,finish,6_final.odb,5_route.odb))
+ifeq ($(ECO_BASE),)
 $(eval $(call openroad_stage,eco,7_eco.odb,6_final.odb))
+else
+# Functional ECO
+# A revision (ECO_BASE set) is not laid out. Its final database is the base design's final database
+# with the patch that flow/scripts/eco_patch.py derives from the two designs' synthesized netlists and
+# the base's final netlist. The base is rebuilt first by its own make, which leaves it as it is when
+# nothing of it changed.
+BASE_BUILD := $(dir $(FLOW_BUILD))$(ECO_BASE)
+BASE_FINAL := $(addprefix $(BASE_BUILD)/,1_synth.v 7_eco.odb 7_eco.v 7_eco.spef)
 
-.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-clock check-floorplan check-final-floorplan picture release hold-report hold-gap path-report
+.PHONY: eco-base patch
+eco-base:
+	$(WITHOUT_DESIGN_SETTINGS) $(MAKE) --no-print-directory VARIANT= FLOW_BUILD=$(BASE_BUILD) synth eco
+
+$(FLOW_BUILD)/eco_patch.sha: $(FLOW_BUILD)/1_synth.v eco-base FORCE
+	$(call stamp,flow/scripts/eco_patch.py signoff/checks/netlist.py signoff/checks/liberty.py $(FLOW_BUILD)/1_synth.v $(BASE_FINAL),)
+
+$(FLOW_BUILD)/eco_patch.json: $(FLOW_BUILD)/eco_patch.sha
+	@mkdir -p $(FLOW_BUILD)/reports
+	python3 flow/scripts/eco_patch.py --base $(BASE_BUILD)/1_synth.v --revision $(FLOW_BUILD)/1_synth.v \
+	  --final $(BASE_BUILD)/7_eco.v --out $@ --summary $(FLOW_BUILD)/reports/eco_patch.txt
+
+patch: $(FLOW_BUILD)/eco_patch.json
+
+$(FLOW_BUILD)/7_eco.sha: $(FLOW_BUILD)/eco_patch.json FORCE
+	$(call stamp,$(call stage_scripts,eco_functional) $(CONSTRAINTS) $(FLOW_BUILD)/eco_patch.json $(BASE_FINAL),)
+
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_eco.sha
+	@mkdir -p $(FLOW_BUILD)/logs
+	@rm -f $@
+	ECO_START=$(BASE_BUILD) flock $(ROUTE_LOCK) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $(FLOW_BUILD)/logs/eco_functional.log flow/scripts/eco_functional.tcl
+	if ! grep -qx none $(FLOW_BUILD)/reports/eco_functional_round1.txt; then \
+	  ECO_START=$(BASE_BUILD) ECO_ROUND=2 flock $(ROUTE_LOCK) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	    -log $(FLOW_BUILD)/logs/eco_functional_round2.log flow/scripts/eco_functional.tcl; \
+	fi
+	@test -f $@ || { echo "flow/scripts/eco_functional.tcl wrote no $@" >&2; exit 1; }
+
+eco: $(FLOW_BUILD)/7_eco.odb
+endif
+
+.PHONY: scan scan_stitch cts route finish eco views signoff own-checks check-standin check-clock check-floorplan check-final-floorplan picture release hold-report hold-gap path-report
 
 scan: scan_stitch
 
 # A final stage streams its GDS along with the database
 $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/7_eco.gds: $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb
+	@test -f $@ || { echo "$< was written without $@" >&2; exit 1; }
+
+$(FLOW_BUILD)/7_eco.v: $(FLOW_BUILD)/7_eco.odb
 	@test -f $@ || { echo "$< was written without $@" >&2; exit 1; }
 
 # Hand-off views
@@ -149,16 +203,23 @@ signoff: $(FLOW_BUILD)/7_eco.gds views
 	$(MAKE) --no-print-directory -k own-checks || echo own-checks >> $(OWN_REPORTS)/failed
 	@if [ -f $(OWN_REPORTS)/failed ]; then echo "Failed: $$(cat $(OWN_REPORTS)/failed)" >&2; exit 1; fi
 
-own-checks: check-scan check-xprop check-power check-vt check-clock check-final-floorplan
+# A revision also runs its stand-in bench on the final netlist: the locked testbench can't run the cases
+# of its new function (signoff/pending).
+own-checks: check-scan check-xprop check-power check-vt check-clock check-final-floorplan $(if $(ECO_BASE),check-standin)
+
+check-standin: $(FLOW_BUILD)/7_eco.v
+	tests/eco1/run.sh --build $(OWN_REPORTS)/standin --netlist $(FLOW_BUILD)/7_eco.v
 
 # Layout pictures for a run record: make picture PICTURE=runs/NAME writes runs/NAME-placement.png and
-# runs/NAME-routing.png. The viewer draws them off screen, as the machine has no display.
+# runs/NAME-routing.png, and with PICTURE_MARK=FILE of cell names runs/NAME-eco.png with those cells
+# marked. The viewer draws them off screen, as the machine has no display.
 PICTURE_DB ?= 7_eco.odb
+PICTURE_MARK ?=
 picture: $(FLOW_BUILD)/$(PICTURE_DB)
 	@test -n "$(PICTURE)" || { echo "PICTURE=runs/NAME is required" >&2; exit 1; }
 	@if [[ "$(PICTURE)" == *.png ]]; then echo "PICTURE=runs/NAME takes no .png, the pictures add their own" >&2; exit 1; fi
 	@rm -f $(PICTURE)-placement.png $(PICTURE)-routing.png
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE=$(PICTURE) PICTURE_MARK=$(PICTURE_MARK) \
 	  openroad -gui -exit -no_init -no_splash -threads 2 flow/scripts/layout_picture.tcl
 	@test -f $(PICTURE)-placement.png -a -f $(PICTURE)-routing.png || { echo "flow/scripts/layout_picture.tcl wrote no $(PICTURE)-*.png" >&2; exit 1; }
 
@@ -230,8 +291,17 @@ ci-derivative: synth
 	signoff run signoff/$(NAME).toml --only lock,design,bench -j 4 --out $(SIGNOFF_BUILD)/ci_$(NAME)
 	signoff run signoff/$(NAME).toml --early $(FLOW_BUILD)/1_synth.v --out $(SIGNOFF_BUILD)/early_$(NAME)
 
+# The revision's part of CI: its synthesis, lock, design description and bench, its constraints on its
+# synthesized netlist, and the patch derivation on its own cases. The patch on the block's final netlist
+# and the layout stage run outside CI (README).
+ci-revision: synth
+	signoff run signoff/$(NAME).toml --only lock,design,bench -j 4 --out $(SIGNOFF_BUILD)/ci_$(NAME)
+	signoff run signoff/$(NAME).toml --early $(FLOW_BUILD)/1_synth.v --out $(SIGNOFF_BUILD)/early_$(NAME)
+	python3 tests/cases/eco_patch/run_cases.py
+	tests/eco1/run.sh --build $(FLOW_BUILD)/standin
+
 # A nested make for another design starts from none of this one's settings.
-WITHOUT_DESIGN_SETTINGS := env $(addprefix -u ,FLOW_BUILD LANES DESIGN_JSON SIGNOFF_LIMITS $(FLOW_SETTINGS))
+WITHOUT_DESIGN_SETTINGS := env $(addprefix -u ,FLOW_BUILD LANES OCCASION_BITS DESIGN_JSON SIGNOFF_LIMITS $(FLOW_SETTINGS))
 
 ci: test ci-place
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/4_place.odb --out $(SIGNOFF_BUILD)/early
@@ -240,10 +310,15 @@ ci: test ci-place
 	python3 tests/cases/views/run_cases.py
 	python3 tests/cases/hold_gap/run_cases.py
 	$(WITHOUT_DESIGN_SETTINGS) $(MAKE) --no-print-directory VARIANT=3lane ci-derivative
+	$(WITHOUT_DESIGN_SETTINGS) $(MAKE) --no-print-directory VARIANT=eco1 ci-revision
 
 # make TARGET-3lane: TARGET for the three-lane derivative, in its own build folder
 %-3lane: FORCE
 	$(WITHOUT_DESIGN_SETTINGS) $(MAKE) --no-print-directory VARIANT=3lane $*
+
+# make TARGET-eco1: TARGET for the revision tsurugi_pss_eco1, in its own build folder
+%-eco1: FORCE
+	$(WITHOUT_DESIGN_SETTINGS) $(MAKE) --no-print-directory VARIANT=eco1 $*
 
 clean:
 	rm -rf $(FLOW_BUILD)

@@ -16,8 +16,8 @@ while [ $# -gt 0 ]; do
 done
 mkdir -p "$build"
 design=$root/designs/tsurugi_pss_eco1.json
-build_seconds=7200
-run_seconds=7200
+build_seconds=3600
+run_seconds=3600
 
 # Design files and defines
 defines=$(python3 -c "import json, sys; print(' '.join('+define+' + d for d in json.load(open(sys.argv[1])).get('defines', [])))" "$design")

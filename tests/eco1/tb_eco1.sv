@@ -164,8 +164,10 @@ module tb_eco1;
     if (!load_case())
       return;
 
+    // Released between edges, so no register sees it change on the edge that samples it
     repeat (RESET_CYCLES) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
 
     while (!(source_index >= beat_total && result_count >= result_total) && cycle - last_transfer < STALL_CYCLES)
       @(posedge clk);
