@@ -9,7 +9,10 @@ those of a review of the third full pass, the fourth those of a reading
 of the release 1.0 hand-off package as the chip level would read it, and the
 fifth those of a review of the three-lane derivative's floorplan before its
 first placement, and the sixth those of a reading of the derivative's first
-full pass.
+full pass. The last table holds the findings of a reading of the plan of the
+revision ``tsurugi_pss_eco1`` (the functional ECO) against the
+specification, the flow and the locked testbench, made before its first
+layout run.
 
 First review
 ------------
@@ -591,3 +594,93 @@ the block, whose settings are empty, keeps its released layout.
        from synthesis; their detailed routings were kept apart from outside
        the project (SIGSTOP and SIGCONT), which leaves the layouts unchanged.
      - Run release-1.4 (lock passed in every sign-off run)
+
+Functional ECO review
+---------------------
+
+The plan of the revision, a 32-occasion function made as an ECO on the
+block's final database, was read against the specification, the flow, the
+sign-off command's rules and the locked testbench before its first layout
+run. The reading stopped at five serious findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - The locked testbench counts a search's occasions from CONFIG bits
+       3:0 alone, so on the revision every run whose CONFIG sets bit 4 ends
+       with ``s_axis_tready is high ... after the last occasion's tlast``.
+       The block's ``packets`` case sets bit 4 (``0xF5F1``) and fails there
+       for the same reason.
+     - Serious
+     - The testbench stays as locked. The revision's runs whose CONFIG sets
+       bit 4 stay in its list and in ``signoff/pending`` as misses of the
+       locked testbench. An own stand-in bench plays those cases into the
+       ports and compares every result beat, on the RTL and on the
+       netlists. The revision's ``packets`` case moves its ignored bits off
+       bit 4, and the block keeps its own case.
+     - ``tests/eco1/run.sh`` (three cases pass, a changed result fails);
+       revision bench: 10 of 12 runs pass, the two with bit 4 set fail as
+       listed
+   * - ER-2
+     - Hashing each register's input logic by structure marks about 5,200
+       of 8,638 registers as changed, because ABC maps the flat netlist
+       anew for a change anywhere in it.
+     - Serious
+     - ``flow/scripts/eco_patch.py`` decides by function: a register is
+       changed if its logic reads an added register or if a random
+       simulation of both netlists (20,480 patterns in five biases) tells
+       its next state apart. Sign-off's ``equiv`` proves the result.
+     - ``tests/cases/eco_patch`` (good and bad inputs, and a register whose
+       logic another structure keeps, which must not count as changed);
+       run eco1-trial: 4 added, 7 changed, 211 cells copied, 55 swept;
+       sign-off's ``equiv`` and ``rtl`` pass
+   * - ER-3
+     - The four new registers lie where the strips of scan chains 2 and 3
+       meet, and the leaf clock nets near them hold flops of those two
+       chains only, one of which is already long. Joining each new flop to
+       a flop of its own leaf net leaves the chains 1,079 to 1,081 flops
+       long.
+     - Serious
+     - Each new flop goes on a chain of the fewest flops, after that
+       chain's flop nearest to it; on another leaf net it gets a lockup
+       latch on each side (``scan_lockup_eco1_*``), excepted in the frozen
+       check with the new flops.
+     - Run eco1-trial: the new flops on chains 0, 1, 2 and 4 with six
+       lockup latches; own scan check (chains of 1,079 and 1,080 flops,
+       each flushed); sign-off's frozen check passes
+   * - ER-4
+     - An inverter ahead of each new flop's scan input would keep the
+       chain's scan output driver but break the rule of the integration
+       notes that flop ``j`` holds the bit shifted in inverted ``j`` times,
+       and no check would see it.
+     - Serious
+     - No inverter. A chain whose length changes parity gets a new scan
+       output driver (a buffer for an even length), as the scan stitch
+       makes it, and the old driver is listed in the frozen check.
+     - Run eco1-trial: own scan check (inversion 0 on every chain, each
+       flushed); the four replaced drivers listed in the frozen check
+   * - ER-5
+     - The plan repaired only before routing, while the block starts at
+       +0.2 ps of hold at FF and the new sinks load existing leaf clock
+       nets, so a miss made by routing would go unrepaired.
+     - Serious
+     - After routing, the stage extracts and times every endpoint; a setup
+       slack under 10 ps at SS, a hold slack under 0 or a changed endpoint
+       under 5 ps at FF starts a second round on that extraction.
+     - Run eco1-trial: the first round's extraction showed -0.6 ps at FF
+       (``ring_write_pairs_reg[42]``) and +2.3 ps on the new
+       ``occasion_last_reg[4]``; the second round left +6.4 ps at FF in both
+       modes (sign-off) and +16.8 ps of setup at SS
+   * - ER-6
+     - The activity bench of the revision needs the revision's define, and
+       its ``packets`` run the revision's case.
+     - Minor
+     - Both set in ``signoff/tsurugi_pss_eco1.toml``.
+     - Sign-off coverage and mutants of the revision

@@ -736,3 +736,64 @@ the macro row. The chip level joins its supply on M9 at the north or south
 edge, as for the block, and reads the strap list in
 ``tsurugi_pss_3lane_straps.txt``. Its weaknesses are those of the block
 above, with its own figures in the README and in run release-1.4.
+
+Revision ``tsurugi_pss_eco1``
+-----------------------------
+
+The revision ``tsurugi_pss_eco1`` is the block with the 32-occasion
+function, made as an ECO on the block's final layout (the ECO document). It
+has the block's outline, pins, pin order, supply straps, clock and budgets,
+and every cell of the block stays where it was. Its views carry the cell
+name ``tsurugi_pss_eco1`` throughout and lie in ``handoff/tsurugi_pss_eco1/``,
+so the chip level takes the revision by reading those views in place of the
+block's and renaming the instance's cell. The LEF differs from the block's in
+the cell name alone, so the macro's placement, its pin access and the supply
+connection at the chip level stay as they are. Everything above holds for it
+except what this section gives.
+
+Firmware writes the occasion count minus one into CONFIG bits 4:0, so a
+search takes 1 to 32 occasions. The block and the derivative ignore bit 4, so
+firmware that keeps bit 4 clear for searches of up to 16 occasions runs on
+all three designs. A search of more than 16 occasions can saturate an
+accumulator at ``2^18 - 1``, and the report then gives 262,143 for that
+profile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision
+     - Block
+   * - Cell name
+     - ``tsurugi_pss_eco1``
+     - ``tsurugi_pss``
+   * - CONFIG occasion field
+     - bits 4:0, 1 to 32 occasions
+     - bits 3:0, 1 to 16 occasions (bit 4 ignored)
+   * - Scan
+     - 8 chains of 1,080 flops; chains 0, 1, 2 and 4 take one new flop each
+       and end in a buffer, with 6 more lockup latches
+     - 8 chains of 1,079 and 1,080 flops
+   * - ``clk`` pin load, SS and FF views
+     - 21.6 and 22.1 fF
+     - 21.0 and 21.5 fF
+   * - Hold at FF, worst
+     - +6.4 ps, scan inputs included
+     - +0.2 ps
+   * - Setup at SS, worst
+     - +16.8 ps
+     - +16.7 ps
+   * - Port registers about the mean (clock report; SS and FF)
+     - -11.3 to +13.9 ps and -16.6 to +10.5 ps
+     - within 14.4 ps
+
+The revision's figures come from its trial run eco1-trial (run record eco1)
+and stand until release 1.5 rebuilds it. The chip level takes the revision
+with these changes:
+
+* the LEF, Liberty files, netlist and GDS of ``tsurugi_pss_eco1`` in place of
+  the block's, with the instance's cell renamed;
+* timing of the chip level again on the revision's Liberty views;
+* scan patterns made again for the revision's chains (four of them one flop
+  longer, ending in a buffer);
+* firmware that writes the occasion count minus one into CONFIG bits 4:0.

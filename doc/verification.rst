@@ -315,4 +315,9 @@ run                              main testbench          stand-in on the RTL
 The four stand-in runs take about 3 s on the RTL. Built without the
 revision's define, the stand-in passes ``packets`` and fails ``levels`` and
 ``tie`` at their first report beat that differs, so it does see the occasion
-field.
+field. With ``--netlist`` it runs on a netlist instead, with cell models
+written from the kit's Liberty and flops and memories started at random
+values. ``make check-standin-eco1`` runs it so on the revision's final
+netlist as one of the revision's own checks, and CI runs it on the RTL. On
+the final netlist of run eco1-trial the four runs gave the same verdicts
+and cycle counts as on the RTL, in about 3 minutes with the build.

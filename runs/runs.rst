@@ -17,7 +17,10 @@ derivative's tree-stage branches and its ECO's wire estimates on databases
 of release 1.3 (its row gives the tree stage's own timing on placement
 estimates; the ECO trial was stopped in detailed routing). Release run
 release-1.4 built both designs in one checkout; its record is
-release-1.4, and its rows are the block's and the derivative's.
+release-1.4, and its rows are the block's and the derivative's. Run
+eco1-trial is the revision ``tsurugi_pss_eco1``, the functional ECO on the
+block's release 1.4 database, whose record is eco1; its stage scripts are
+those of the commit named, but for the two edits that the record gives.
 
 ================= ======= ================== ======== ======== ========= ======== ======= ==================
 run               commit  stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC     area (um2)
@@ -41,4 +44,5 @@ release-1.3       c368e08 release, sign-off  +16.7    0        +0.2      0      
 3lane-ports       9262320 tree stage, trial  +11.6    0        +15.0     n/a      n/a     n/a
 release-1.4       6bbb32c release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
 release-1.4 3lane 6bbb32c release, sign-off  +21.9    0        +7.5      0        0       23,924 with macros
+eco1-trial        905be2d ECO, sign-off      +16.8    0        +6.4      0        0       20,781 with macros
 ================= ======= ================== ======== ======== ========= ======== ======= ==================

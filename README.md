@@ -96,6 +96,49 @@ CI runs the derivative's synthesis, its lock, design and bench checks, and
 hours at eight threads, one ECO round) and its whole sign-off run outside
 CI, with `make eco-3lane` and `make signoff-3lane`.
 
+## Revision tsurugi_pss_eco1
+
+The revision `tsurugi_pss_eco1` is the block with the 32-occasion function
+(CONFIG bits 4:0 hold the occasion count minus one), made as an ECO on the
+block's released layout; it is planned for release 1.5 and **not released
+yet**. It builds beside the block under its own name, design description
+(`designs/tsurugi_pss_eco1.json`, which sets `TSURUGI_PSS_OCCASION_BITS` to
+5), flow settings (`flow/tsurugi_pss_eco1.mk`), sign-off configuration
+(`signoff/tsurugi_pss_eco1.toml` with its locked limits and a `[frozen]`
+table) and build folder (`build/tsurugi_pss_eco1`), and its views go in
+`handoff/tsurugi_pss_eco1/`. `make eco-eco1` rebuilds the block's final
+database with the block's own make, derives the patch
+(`flow/scripts/eco_patch.py`) and runs the ECO stage
+(`flow/scripts/eco_functional.tcl`); `doc/eco.rst` describes both, and
+run record eco1 gives the trial run's figures. The block and the derivative
+keep the 16-occasion function, and their synthesized netlists are
+byte-identical to release 1.4's.
+
+The locked testbench counts a search's occasions from CONFIG bits 3:0 alone,
+so it fails the revision's two runs whose CONFIG sets bit 4 (a 17-occasion
+search that saturates accumulators at 262,143, and a 32-occasion search).
+Both stay in the revision's bench and in `signoff/pending`, and the
+stand-in bench `tests/eco1/run.sh` plays those cases on the RTL and on the
+netlists (`make check-standin-eco1` on the final one). The revision therefore
+can't reach `SIGNOFF PASS` with the locked testbench as it stands.
+
+Trial run eco1-trial (record eco1) built the revision on release 1.4's block
+database with the stage scripts of commit `905be2d`. Its views are the
+committed ones in `handoff/tsurugi_pss_eco1/`. Figures of that run:
+
+| target | limit | result |
+|---|---|---|
+| sign-off | `SIGNOFF PASS`, nothing open | `SIGNOFF FAIL`, 26 passed; bench open; gatesim, coverage and mutants fail on the two runs with bit 4 set (pending); rebuilt (no committed views then) and record (no row yet) failed |
+| patch | registers by name, cones copied, dead gates swept | 4 registers added, 7 changed, 211 gates copied, 55 swept |
+| frozen check | no start cell moved | 259 cells added, 59 removed (55 swept gates, 4 scan output drivers), 0 resized, 0 moved, 2,970 nets routed again |
+| equivalence | final netlist against the revision's synthesis and RTL | `equiv` and `rtl` pass |
+| setup at SS | +10 ps | +16.8 ps |
+| hold, all modes and corners | 0; +5 ps at FF on changed paths, scan inputs included | +6.4 ps at FF, +13.0 ps at TT, +13.4 ps at SS; the block's old worst path (`skid_data[0]_reg[48]` to `u_parser.state_reg[1]`) +12.3 ps |
+| LEF | the block's, but the cell name | equal but the cell name |
+| scan | new flops on the chains, within one flop, flushed | 8 chains of 1,079 and 1,080 flops, each flushed |
+| ECO stage | run time, memory | two rounds, 21.5 and 34.0 min at eight threads, 26.9 GB peak |
+| own checks | all pass | all pass: scan flush, four-state reset, idle power 1.95% (estimate), SLVT 7.79%, port registers -11.3 to +13.9 ps about the mean at SS (bound 30 ps), final floorplan and slots (0.594 um), throughput 5,633 cycles a block (bound 6,144), stand-in bench on the final netlist |
+
 ## Targets and results of the block
 
 Figures of run fifth-pass come from `signoff run` of the ECO database
@@ -155,22 +198,29 @@ signed off.
     make release RUN=NAME   # checks the views, then the release archive under build/ and handoff/
                             # (make release-3lane RUN=NAME for the derivative, into handoff/tsurugi_pss_3lane/)
     make ci          # what CI runs: make test, the flow through placement, signoff --early, floorplan check,
-                     # and the derivative's synthesis, bench and signoff --early
+                     # the derivative's synthesis, bench and signoff --early, and the revision's synthesis,
+                     # bench, signoff --early, patch cases and stand-in bench on its RTL
     make eco-3lane   # any target with -3lane: the same for the three-lane derivative in build/tsurugi_pss_3lane
+    make eco-eco1    # any target with -eco1: the same for the revision in build/tsurugi_pss_eco1, whose
+                     # eco starts from the block's final database (make patch-eco1 derives the patch alone)
 
 `build/` is best made a link to a folder under `/var/cache`. Every stage
-reruns only when the content of its inputs changes.
+reruns only when the content of its inputs changes. The stages that route
+take a lock file in the build folder (`build/detailed_route.lock`), so that
+two designs built at once never route at the same time: the block's routing
+peaks at about 24 GB and the derivative's at about 32 GB, against the
+machine's 48 GB.
 
 ## Contents
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface, units, floorplan, verification plan, integration notes, design review |
-| `designs/` | the design description of the three-lane derivative (the block's is `design.json`) |
+| `doc/` | specification, interface, units, floorplan, verification plan, integration notes, design review, the revision's functional ECO |
+| `designs/` | the design descriptions of the three-lane derivative and the revision (the block's is `design.json`) |
 | `rtl/` | SystemVerilog, one module per file, and `rtl/macros/` with our models of the four macro types |
 | `model/` | bit-exact Python model and the generator of `tests/cases` |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | generated cases, unit tests of the lane, accumulator, peak unit and top, the activity testbench, bad inputs and planted faults of our own checks |
+| `tests/` | generated cases (the revision's in `tests/cases/eco1`), unit tests of the lane, accumulator, peak unit and top, the activity testbench, the revision's stand-in bench (`tests/eco1`), bad inputs and planted faults of our own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the derivative's flow settings |
 | `signoff/` | sign-off configurations of the block and the derivative, their locked limits, the pending list and our own checks |
