@@ -181,6 +181,21 @@ The four-state reset check passed on the revision's RTL and synthesized
 netlist. Idle power rests on the macros' typical-only views and is an
 estimate.
 
+Make path
+---------
+
+A second run, eco1-make, checked that make rebuilds the trial from committed
+files alone: a clean clone of commit ``badaf08``, the lock folder in place,
+the block's release 1.4 build copied into its build folder, and
+``make signoff-eco1 THREADS=8 SIGNOFF_ARGS="-j 4"``. The block's make left
+the block as it was, the patch came out byte-identical, both ECO rounds gave
+the trial's figures (the second stopped once with DRT-1231 on the same pin
+and routed clean after the 2-um reroute), ``7_eco.v`` and ``7_eco.def`` equal
+the trial's, and the LEF and the four Liberty views equal the committed ones
+(``cmp``), so the release run's ``rebuilt`` check can pass without an edit.
+The ECO took 23 min for the first round and 33 min for the second. Its
+sign-off was stopped unfinished, at the end of the session's time.
+
 Open
 ----
 

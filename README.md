@@ -124,7 +124,9 @@ can't reach `SIGNOFF PASS` with the locked testbench as it stands.
 
 Trial run eco1-trial (record eco1) built the revision on release 1.4's block
 database with the stage scripts of commit `905be2d`. Its views are the
-committed ones in `handoff/tsurugi_pss_eco1/`. Figures of that run:
+committed ones in `handoff/tsurugi_pss_eco1/`, and run eco1-make rebuilt
+them byte for byte through `make signoff-eco1` in a clean clone of commit
+`badaf08`. Figures of the trial:
 
 | target | limit | result |
 |---|---|---|
