@@ -194,7 +194,16 @@ and routed clean after the 2-um reroute), ``7_eco.v`` and ``7_eco.def`` equal
 the trial's, and the LEF and the four Liberty views equal the committed ones
 (``cmp``), so the release run's ``rebuilt`` check can pass without an edit.
 The ECO took 23 min for the first round and 33 min for the second. Its
-sign-off was stopped unfinished, at the end of the session's time.
+sign-off ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tsurugi_pss_eco1 (not signed off): 27 passed; failed: record; open: bench, coverage, mutants, gatesim
+
+``rebuilt`` passed on the committed views, the four rows of the locked
+testbench's misses matched, and ``record`` waits for a run with
+``--record``. The own checks that follow were stopped before they ended, at
+the end of the session's time; the trial's passed on the same layout.
 
 Open
 ----
