@@ -233,10 +233,12 @@ Clock
 -----
 
 ``clk`` is the only clock. It runs at 943 ps in functional mode and at 10 ns
-in scan shift, on the same pin. The block's tree starts at five root clock
-gates beside the pin (front end, lane 0, lane 1, accumulator and peak unit)
-and an ungated branch for the input register, the skid buffer, the header
-decode, the wake-up control and the reset synchronizer. The pin loads the
+in scan shift, on the same pin. The block's tree has five root clock gates
+(front end, lane 0, lane 1, accumulator and peak unit) and an ungated branch
+for the input register, the skid buffer, the header decode, the wake-up
+control and the reset synchronizer. Each gate sits in the middle of its
+branch, 71.6 to 198.6 um from the pin (clock report of run release-1.2), and
+is fed from the pin by a buffered wire. The pin loads the
 chip-level tree with 21.0 fF in the SS view and
 21.5 fF in the FF view. The block was signed off with a
 ``BUFx4_ASAP7_75t_L`` driving every input, ``clk`` included, and with 28 ps of
@@ -244,8 +246,9 @@ setup and 8 ps of hold uncertainty. The views carry no uncertainty, so the
 chip level adds its own.
 
 Once a report has left and no packet follows, every root gate closes and
-only the ungated branch stays clocked. A header wakes the block in one cycle,
-so the host needs no wake-up protocol.
+only the ungated branch and the wires from the pin to the gates stay
+clocked. A header wakes the block in one cycle, so the host needs no wake-up
+protocol.
 
 Insertion delay from the ``clk`` pin, run fifth-pass (ps):
 

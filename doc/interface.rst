@@ -40,20 +40,23 @@ every edge and keeps up to two accepted beats in a skid buffer, so it can
 lower ``tready`` one cycle late without losing a beat. The port takes one beat
 per cycle while nothing holds it off.
 
-``s_axis_tready`` is high whenever the block is idle. It is low in these
-cases, and only in these, because each of them ends without more input.
+``s_axis_tready`` is high whenever the block is idle. It is low while reset
+is asserted inside and while the skid buffer is full. The parser stops taking
+beats only in the cases below, each of which ends without more input. While
+one beat waits and none arrives, ``s_axis_tready`` can rise every other cycle,
+so a held-off port still accepts up to two beats, which the parser takes when
+the hold-off ends.
 
-================================== ================================================
+================================== ==================================================================
 condition                          ends when
-================================== ================================================
-internal reset asserted            reset deasserts inside
-skid buffer full                   the parser takes a beat
+================================== ==================================================================
 input ring full                    lane 0 has read a window
 lane 0 reads a window (512 cycles) the two forward slots of a period end
 padding a short SAMPLES packet     640 pairs are in the ring
 draining before CONFIG or ROOTS    every correlation in flight has been accumulated
-report pending                     the sink has accepted the report's last beat
-================================== ================================================
+report pending                     the sink has accepted the report's last beat (``s_axis_tready``
+                                   rises at the second edge after the one that accepts it)
+================================== ==================================================================
 
 Result port
 -----------
@@ -61,7 +64,8 @@ Result port
 ``m_axis_tvalid`` and ``m_axis_tdata`` come from the output register.
 ``m_axis_tready`` drives that register's load enable through one multiplexer,
 so a beat that is accepted at an edge is replaced by the next one at the same
-edge, and the report can leave at one beat per cycle. Once ``m_axis_tvalid``
+edge, and once its first beat is valid, the report's 21 beats leave back to
+back while the sink is ready. Once ``m_axis_tvalid``
 is high it stays high, with ``tdata`` and ``tlast`` unchanged, until the beat
 is accepted, except when reset is asserted inside.
 
@@ -102,8 +106,9 @@ the fall of ``rst_n`` and before the internal reset asserts are lost. After
 reset the parser expects a header, so the rest of a packet that the source
 keeps sending is dropped. The root buffer is not cleared, and the roots loaded
 before reset stay in use. The first beat may be offered in the first cycle
-after ``rst_n`` rises, and it is accepted as soon as ``s_axis_tready`` rises
-(at most three cycles later).
+after ``rst_n`` rises. ``s_axis_tready`` rises at the edge where the internal
+reset deasserts, the second rising edge after ``rst_n`` is high, so that beat
+is accepted at the third.
 
 Timing at the ports
 -------------------

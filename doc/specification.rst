@@ -245,14 +245,17 @@ ends it.
 * A CONFIG or ROOTS header during a search ends that search without a report.
   The block first drains its pipeline, so that no correlation of the old
   search reaches the accumulator or the peak registers after the new packet
-  takes effect, and then takes the packet. ``s_axis_tready`` is low while it
-  drains.
+  takes effect, and then takes the packet. The header and at most one beat
+  behind it wait in the skid buffer while it drains.
 
 A search ends with its report. After the last occasion's ``tlast`` has been
-accepted, ``s_axis_tready`` stays low until the last report beat has been
-accepted. The report starts only after the last occasion's ``tlast`` has been
-accepted and all its blocks have been accumulated, so a long final packet at
-line rate can't leave the port blocked.
+accepted, the port accepts at most two more beats before the last report beat
+has been accepted, and they take effect after the report. The report starts
+only after the last occasion's ``tlast`` has been accepted and all its blocks
+have been accumulated, so a long final packet at line rate can't leave the
+port blocked. The first report beat is offered about 315 cycles after the
+period of the search's last block ends, and a drain ends at most one slot and
+about 315 cycles after the parser meets the header.
 
 Report
 ~~~~~~

@@ -211,10 +211,11 @@ module pss_parser #(
   assign final_received = state == FINAL;
 
   // Port closing
-  // The port closes from the last occasion's tlast until the report has left. Any beat of that
-  // packet from the 640th pair on can carry the tlast, so the port closes after taking each of
-  // them until the parser has seen whether it did. The accepted pairs count the beats that
-  // still wait in the skid buffer and the input register.
+  // The parser takes no beat from the last occasion's tlast until the report has left. Any beat of
+  // that packet from the 640th pair on can carry the tlast, so ready falls after each of them until
+  // the parser has seen whether it did. An earlier tlast, or a header, that waits in the skid buffer
+  // lets one more beat in, which the parser takes after the report or the drain. The accepted pairs
+  // count the beats that still wait in the skid buffer and the input register.
   logic [10:0] pairs_accepted;
 
   assign pairs_accepted = {1'b0, pair_count} + {9'b0, head_pending};

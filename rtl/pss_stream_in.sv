@@ -127,9 +127,10 @@ module pss_stream_in #(
 
   // Registered ready
   // Ready stays high only while the skid buffer can take the beat in the input register and one
-  // more accepted beat with no beat taken by the parser in between. Near the end of the last
-  // occasion it also falls after every beat that may be that occasion's tlast, so that no beat
-  // follows the tlast into the block.
+  // more accepted beat with no beat taken by the parser in between. A header or tlast that waits
+  // alone in the skid buffer leaves room for one beat, so ready then rises every other cycle until
+  // a beat arrives. Near the end of the last occasion ready also falls after every beat that may be
+  // that occasion's tlast.
   logic ready;
   logic skid_space;
   logic closing_hold;

@@ -60,9 +60,9 @@ foreach inst [$block getInsts] {
 puts "Macro clock pins taken off the tree: [llength $macro_clocks]"
 
 # tree
-# The wire model is M5's (set with the platform), and BUFx12 keeps the insertion delay short. Without a
-# buffer distance, a leaf-level net of one accumulator branch spanned about 250 um and its far leaves
-# came 80 ps late at the fast corner.
+# The wire model is M7's (set_wire_rc -clock in the platform), and BUFx12 keeps the insertion delay
+# short. Without a buffer distance, a leaf-level net of one accumulator branch spanned about 250 um
+# and its far leaves came 80 ps late at the fast corner.
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -distance_between_buffers 50
 set_propagated_clock [all_clocks]
@@ -79,7 +79,8 @@ if {[info exists ::env(DEV_SAVE)]} { write_db $::env(FLOW_BUILD)/cts_raw.odb }
 # ahead of the mean of that branch's registers at the fast corner. Near a macro the tree has only late
 # leaf nets, so the input wire can be long: its delay is taken as M5's Elmore delay into the buffer's
 # input (0.0017 ps/um2 and 0.03 ps/um) on top of the buffer's own, which each pass measures again.
-# Wire length costs 0.1 ps per um.
+# The tree's estimate uses M7's wire (about 0.0009 ps/um2), so this charges a tap about 1.8 times
+# the wire delay that the pass then measures. Wire length costs 0.1 ps per um.
 set lead 40.0
 proc fast_arrival {pin} {
   set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]

@@ -222,8 +222,9 @@ proc port_chain_resize {root_name stages wanted} {
   }
 }
 
-# Elmore delay of a tap wire of the given length at SS, on the tree's wire model; each pass measures the
-# rest of the step again, so the model only has to rank taps.
+# Delay of a tap wire of the given length at SS, a fixed quadratic above the Elmore delay of the tree's
+# M7 wire model (about 0.0009 ps/um2). Each pass measures the rest of the step again, so the model
+# only has to rank taps.
 proc port_branch_wire {distance} {
   expr {0.0025 * $distance * $distance + 0.045 * $distance}
 }
