@@ -237,9 +237,10 @@ in scan shift, on the same pin. The block's tree has five root clock gates
 (front end, lane 0, lane 1, accumulator and peak unit) and an ungated branch
 for the input register, the skid buffer, the header decode, the wake-up
 control and the reset synchronizer. Each gate sits in the middle of its
-branch, 71.6 to 198.6 um from the pin (clock report of run release-1.2), and
-is fed from the pin by a buffered wire. The pin loads the
-chip-level tree with 21.0 fF in the SS view and
+branch and is fed from the pin by a buffered wire. In the clock report of
+run release-1.5 the gates lie 71.6 um (front end), 93.4 um (lane 0),
+95.3 um (lane 1), 181.0 um (accumulator) and 198.6 um (peak unit) from the
+pin. The pin loads the chip-level tree with 21.0 fF in the SS view and
 21.5 fF in the FF view. The block was signed off with a
 ``BUFx4_ASAP7_75t_L`` driving every input, ``clk`` included, and with 28 ps of
 setup and 8 ps of hold uncertainty. The views carry no uncertainty, so the
@@ -791,7 +792,7 @@ profile.
      - within 14.4 ps
 
 The revision's figures come from its trial run eco1-trial (run record eco1)
-and stand until release 1.5 rebuilds it. The chip level takes the revision
+and stand until the revision's release run rebuilds it. The chip level takes the revision
 with these changes:
 
 * the LEF, Liberty files, netlist and GDS of ``tsurugi_pss_eco1`` in place of

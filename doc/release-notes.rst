@@ -1,6 +1,88 @@
 TSURUGI-PSS release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 corrects the documents to the block as built and releases the
+two-lane block ``tsurugi_pss`` again with its layout unchanged. The release
+commit is ``f6835a0``. The release run release-1.5 rebuilt the block from
+synthesis to ``make release`` in one clean checkout of that commit, with an
+empty build folder and the lock folder in place before the first command,
+at eight threads; its record is run release-1.5.
+
+The block is signed off again. Its ``make signoff`` gave SIGNOFF PASS (30
+passed, lock and rebuilt included) with every own check passing and release
+1.4's figures: setup at SS +16.7 ps, hold at FF +0.2 ps, port registers
+14.4 ps. ``signoff run --release`` gave SIGNOFF PASS with nothing open (31
+passed, among them the six planted faults and the record). Its synthesized
+netlist is byte-identical to release 1.4's, and its final netlist, LEF,
+Liberty files, supply netlist, strap list, SPEF and resolved constraints have
+the SHA-256 that release 1.4's manifest gives. The GDS has the same length
+but another SHA-256, which the stream's time stamps alone would explain; no
+release 1.4 GDS was left on the machine to compare it with. Two ``make
+release`` runs gave one archive (SHA-256 ``2a23a461...``).
+
+The derivative ``tsurugi_pss_3lane`` was not laid out again. Its
+synthesized netlist is byte-identical to release 1.4's, and its layout,
+views, archive and open rows stay those of release 1.4. The revision
+``tsurugi_pss_eco1`` (the 32-occasion function as an ECO on the block's
+layout) is in the tree with its flow, cases and the views of its trial run,
+but it is not released and was not built in the release run.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these changes the block's layout or views, and none changes the
+derivative's synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect on the block
+   * - The interface specification and the specification give the sample
+       port's hold-offs as built: ``s_axis_tready`` is low for reset and a
+       full skid buffer, while the parser holds off the port still accepts
+       up to two beats, which take effect after the hold-off, and after the
+       last occasion's ``tlast`` at most two beats are accepted before the
+       report has left
+     - Text only
+   * - The documents give the report's 21 beats leaving back to back, the
+       edge at which ``s_axis_tready`` rises after reset and after a
+       report, and the first report beat about 315 cycles after the period
+       of the search's last block
+     - Text only
+   * - The integration notes place the root clock gates in the middle of
+       their branches, 71.6 to 198.6 um from the ``clk`` pin, and say that
+       the wires from the pin to the gates stay clocked while the block is
+       idle
+     - Text only
+   * - Comments of the sample port's ready and the parser's port closing
+       say what the logic does; the tree stage's comments name the wire
+       model of each step (M7 for the tree, M5 for the macro tap picker)
+     - Synthesized netlist byte-identical; tree stage and everything after
+       it run again and give release 1.4's layout
+   * - The verification plan notes that the top level's unit test raises
+       ``rst_n`` at a clock edge, which Verilator can take one edge early
+     - Text only
+   * - The occasion field's width comes from ``TSURUGI_PSS_OCCASION_BITS``
+       (4 unless a design description sets it)
+     - Synthesized netlist byte-identical
+   * - The stages that route take a lock file in the build folder, so that
+       two designs never route at once
+     - None on the result
+   * - The revision ``tsurugi_pss_eco1``: design description, flow
+       settings, sign-off configuration, patch derivation
+       (``flow/scripts/eco_patch.py``), functional ECO stage
+       (``flow/scripts/eco_functional.tcl``), cases, stand-in bench, trial
+       views in ``handoff/tsurugi_pss_eco1/``, ECO document and design
+       review section "Functional ECO review"
+     - None; not released
+   * - CI also synthesizes the revision and runs its lock, design and bench
+       checks, ``signoff --early``, the patch cases and the stand-in bench
+     - None
+
 Release 1.4
 -----------
 

@@ -115,6 +115,13 @@ changes before a beat is accepted, that every result beat equals the model's
 and comes once, that ``tlast`` marks exactly the 21st beat, and that a report
 cut by reset has no ``tlast``.
 
+The unit test of the top level (``tests/unit/top``) raises ``rst_n`` with a
+nonblocking assignment at a clock edge, which Verilator can take one edge
+early, so the internal reset then deasserts one edge early. That test only
+counts result beats, so its result stands, but a test that times reset to the
+edge must change its inputs away from it, as the main testbench does at the
+falling edge.
+
 The lane asserts that no read of its transpose buffer meets a write of the
 same word in one cycle, and the accumulator slice asserts that no read meets
 a write in flight. Both are active in every run.

@@ -5,8 +5,8 @@ The revision ``tsurugi_pss_eco1`` takes the block's released layout (the
 ``7_eco.odb`` of release 1.4, run release-1.4) to the 32-occasion function
 by a patch of its own RTL, as the ECO document gives it. This record holds
 the trial run eco1-trial, made on the release 1.4 build of the block with
-the scripts as they stood before the candidate commit of release 1.5. Its
-views are the ones that the candidate commit carries.
+the scripts of commit ``905be2d`` but for the two edits given below. Its
+views are the ones committed in ``handoff/tsurugi_pss_eco1/``.
 
 Sources
 -------
@@ -212,6 +212,8 @@ Open
   occasions from CONFIG bits 3:0 alone, so it fails the two runs whose
   CONFIG sets bit 4, and with them ``gatesim``, ``coverage`` and
   ``mutants``. Those rows stand in ``signoff/pending``.
-* ``record`` needs a run with ``--record``, which release 1.5's run makes.
+* ``record`` needs a run with ``--record``, which the revision's release
+  run makes. Release 1.5 does not include the revision, and its release run
+  did not build it.
 * This trial started from release 1.4's block database. The release run
   must rebuild the block from synthesis and start the ECO from that.

@@ -11,41 +11,44 @@ SRAM macros.
 
 ![Placement of run fifth-pass](runs/fifth-pass-placement.png)
 
-Release 1.4 holds two hard macros, built from one flow under their own
-names: the two-lane block `tsurugi_pss` and the three-lane derivative
-`tsurugi_pss_3lane`. The release commit is `6bbb32c`, and the release run
-release-1.4 built both from synthesis to `make release` in one clean
+Release 1.5 releases the two-lane block `tsurugi_pss` again with its
+layout unchanged and its documents corrected to the block as built (the
+sample port's hold-offs, reset and report timing, and where the root clock
+gates sit). The release commit is `f6835a0`, and the release run
+release-1.5 rebuilt the block from synthesis to `make release` in one clean
 checkout of it, with an empty build folder and the lock folder in place
-before the first command, at eight threads (run record release-1.4). The
-hand-off views are in `handoff/` (the block's) and
+before the first command, at eight threads (run record release-1.5). The
+three-lane derivative `tsurugi_pss_3lane` stays as release 1.4 released it:
+its synthesized netlist is byte-identical to release 1.4's, and it was not
+laid out again. The hand-off views are in `handoff/` (the block's) and
 `handoff/tsurugi_pss_3lane/` (the derivative's), with `handoff/MANIFEST.rst`
 naming both archives and their checksums, and the integration notes
 (`doc/integration.rst`) say how the chip level joins each.
-`doc/release-notes.rst` lists what changed since release 1.3.
+`doc/release-notes.rst` lists what changed since release 1.4.
 
-| design | sign-off | own checks | status |
-|---|---|---|---|
-| `tsurugi_pss` (block) | `make signoff`: `SIGNOFF PASS`, 30 passed, lock included; `--release`: `SIGNOFF PASS`, 31 passed, nothing open | all pass | **signed off** |
-| `tsurugi_pss_3lane` (derivative) | `make signoff-3lane`: `SIGNOFF FAIL`, 29 passed, rebuilt failed on release 1.3's committed views; rerun with this layout's views: `SIGNOFF PASS`, 31 passed; `--release`: `SIGNOFF FAIL`, 30 passed, faults failed because its clock report misses | clock report missed: 37.9 ps against 30 ps | **not signed off** |
+| design | release | sign-off | own checks | status |
+|---|---|---|---|---|
+| `tsurugi_pss` (block) | 1.5, commit `f6835a0`, run release-1.5 | `make signoff`: `SIGNOFF PASS`, 30 passed, lock and rebuilt included; `--release`: `SIGNOFF PASS`, 31 passed, nothing open | all pass | **signed off** |
+| `tsurugi_pss_3lane` (derivative) | 1.4, commit `6bbb32c`, run release-1.4 | `make signoff-3lane`: `SIGNOFF FAIL`, 29 passed, rebuilt failed on release 1.3's committed views; rerun with this layout's views: `SIGNOFF PASS`, 31 passed; `--release`: `SIGNOFF FAIL`, 30 passed, faults failed because its clock report misses | clock report missed: 37.9 ps against 30 ps | **not signed off** |
+| `tsurugi_pss_eco1` (revision) | not released | trial run eco1-trial: `SIGNOFF FAIL`, 26 passed (see below) | all pass in the trial | **not signed off** |
 
 **The block** is the layout of run fifth-pass, unchanged since release 1.1.
-In release run release-1.4 every database from synthesis to the ECO came out
-byte-identical to release 1.3's, but for `4_place.odb`, which equals release 1.2's
-(release 1.3's had one inverter turned, which the scan stage makes equal
-again), and so did its LEF,
-Liberty files, netlists, SPEF (but for its date line) and strap list; its
-GDS and SDC differ in time stamps alone. It was also signed off again in
-this release with the same figures. The RTL was frozen at commit `10b7c59`
+In release run release-1.5 its synthesized netlist came out byte-identical
+to release 1.4's, and its final netlist, LEF, Liberty files, supply netlist
+and strap list have the SHA-256 that release 1.4's manifest gives. It was
+signed off again with the same figures. The RTL was frozen at commit `10b7c59`
 and stands at commit `f52b0dc`, whose one change registers the accumulator
 slice's offset field select one-hot a stage ahead of the sum (place-trial
-and third-pass records). The define `TSURUGI_PSS_LANES` gives the lane
-count's default (2). The block keeps the ECO of release 1.1, whose hold
-repair reads the functional constraints with `scan_en` held at 0, so it does
-not time the scan inputs (design review, PR-1). Sign-off times them and
-passes with hold at FF +0.2 ps. Changing the block's ECO would mean a new
-layout of a released block, which this release does not make, so every flow
-change since release 1.2 is off for the block, and its hold margin at FF
-stays thin.
+and third-pass records); later commits changed comments and added defines
+that leave its netlist unchanged. The defines `TSURUGI_PSS_LANES` and
+`TSURUGI_PSS_OCCASION_BITS` give the lane count's default (2) and the
+CONFIG occasion field's width (4). The block keeps the ECO of release 1.1,
+whose hold repair reads the functional constraints with `scan_en` held at 0,
+so it does not time the scan inputs (design review, PR-1). Sign-off times
+them and passes with hold at FF +0.2 ps. Changing the block's ECO would mean
+a new layout of a released block, which this release does not make, so
+every flow change since release 1.2 is off for the block, and its hold
+margin at FF stays thin.
 
 ## Three-lane derivative
 
@@ -100,8 +103,8 @@ CI, with `make eco-3lane` and `make signoff-3lane`.
 
 The revision `tsurugi_pss_eco1` is the block with the 32-occasion function
 (CONFIG bits 4:0 hold the occasion count minus one), made as an ECO on the
-block's released layout; it is planned for release 1.5 and **not released
-yet**. It builds beside the block under its own name, design description
+block's released layout. It is **not released**, and release 1.5 does not
+include it. It builds beside the block under its own name, design description
 (`designs/tsurugi_pss_eco1.json`, which sets `TSURUGI_PSS_OCCASION_BITS` to
 5), flow settings (`flow/tsurugi_pss_eco1.mk`), sign-off configuration
 (`signoff/tsurugi_pss_eco1.toml` with its locked limits and a `[frozen]`
@@ -112,7 +115,8 @@ database with the block's own make, derives the patch
 (`flow/scripts/eco_functional.tcl`); `doc/eco.rst` describes both, and
 run record eco1 gives the trial run's figures. The block and the derivative
 keep the 16-occasion function, and their synthesized netlists are
-byte-identical to release 1.4's.
+byte-identical to release 1.4's. Its release run, from the block's synthesis
+through the revision's ECO and sign-off, has not been made.
 
 The locked testbench counts a search's occasions from CONFIG bits 3:0 alone,
 so it fails the revision's two runs whose CONFIG sets bit 4 (a 17-occasion
@@ -147,8 +151,9 @@ Figures of run fifth-pass come from `signoff run` of the ECO database
 (`runs/signoff.csv`) and from the own checks in `make signoff`, unless the
 row says otherwise. The stage scripts of that run are those of commit
 `6f41424`, and its views and release scripts those of commit `c5fa45a`.
-The release runs of releases 1.1, 1.2, 1.3 and 1.4 rebuilt it from the
-scripts of their release commits and gave the same figures.
+The release runs of releases 1.1 to 1.5 rebuilt it from the scripts of
+their release commits and gave the same figures (release 1.5: commit
+`f6835a0`, run release-1.5).
 
 | target | limit | result | run, commit |
 |---|---|---|---|
@@ -227,4 +232,4 @@ machine's 48 GB.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the derivative's flow settings |
 | `signoff/` | sign-off configurations of the block and the derivative, their locked limits, the pending list and our own checks |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | LEF and the four Liberty views of the block's release, the derivative's in `handoff/tsurugi_pss_3lane/`, and the manifest of both archives, written by `make release` |
+| `handoff/` | LEF and the four Liberty views of the block's release, the derivative's in `handoff/tsurugi_pss_3lane/`, and the manifest of both archives, written by `make release`; the revision's trial views in `handoff/tsurugi_pss_eco1/`, not released |
