@@ -42,7 +42,8 @@ per cycle while nothing holds it off.
 
 ``s_axis_tready`` is high whenever the block is idle. It is low while reset
 is asserted inside and while the skid buffer is full. The parser stops taking
-beats only in the cases below, each of which ends without more input. While
+beats only in the cases below, each of which ends without more input. The
+first two stop only the pairs that a SAMPLES packet writes into the ring. While
 one beat waits and none arrives, ``s_axis_tready`` can rise every other cycle,
 so a held-off port still accepts up to two beats, which the parser takes when
 the hold-off ends.

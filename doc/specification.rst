@@ -346,7 +346,8 @@ Input ring (``fakeram_256x128``)
   back to back from position 0 of each search, and each takes 640 positions,
   so every window starts at a multiple of 128. Lane 0 reads one pair per cycle
   in column order during the forward slots, and the port is busy every cycle
-  then, so the sample port is held off for those 512 cycles of each period.
+  then, so the pairs of a SAMPLES packet are held off for those 512 cycles of
+  each period.
 
 Spectrum buffer (two ``fakeram_256x64``)
   One bank holds one block's spectrum of both antennas. Word
