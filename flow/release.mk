@@ -1,6 +1,6 @@
 # Release of the final layout, included by the top-level Makefile
 
-RELEASE_VERSION ?= 1.5
+RELEASE_VERSION ?= 1.6
 RELEASE_DIR ?= $(FLOW_BUILD)/release
 SIGNOFF_REPORT ?= $(SIGNOFF_BUILD)/$(NAME)/report.json
 RELEASE_THREADS ?= 3
