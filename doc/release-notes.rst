@@ -1,6 +1,48 @@
 TSURUGI-PSS release notes
 =========================
 
+Release 1.6
+-----------
+
+Release 1.6 corrects two passages of the documents to the block as built
+and releases the two-lane block ``tsurugi_pss`` again with its layout
+unchanged. The release commit is ``87d0909``. No stage input differs from
+release 1.5's, so the release run release-1.6 signed off and packed release
+1.5's layout in a clean checkout of that commit, whose build folder was a
+copy of run release-1.5's and in which make ran no stage again, with the
+lock folder in place before the first command, at eight threads; its record
+is run release-1.6.
+
+The block is signed off again. Its ``make signoff`` gave SIGNOFF PASS (30
+passed, lock and rebuilt included) with every own check passing and release
+1.5's figures: setup at SS +16.7 ps, hold at FF +0.2 ps, port registers
+14.4 ps. ``signoff run --release`` gave SIGNOFF PASS with nothing open (31
+passed, among them the six planted faults and the record). Its views and
+resolved constraints have release 1.5's SHA-256, GDS included. Two ``make
+release`` runs gave one archive (SHA-256 ``773f7390...``).
+
+The derivative ``tsurugi_pss_3lane`` stays as release 1.4 released it, and
+the revision ``tsurugi_pss_eco1`` stays unreleased; neither was built in the
+release run.
+
+Changes since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect on the block
+   * - The interface specification (Sample port) says that the hold-offs
+       for a full input ring and for lane 0's window read stop only the
+       pairs that a SAMPLES packet writes into the ring; headers and the
+       payload of dropped or unknown packets are taken during them
+     - Text only
+   * - The specification (Memories, Input ring) says that the pairs of a
+       SAMPLES packet, not the sample port, are held off for the 512 cycles
+       of each window read
+     - Text only
+
 Release 1.5
 -----------
 

@@ -22,7 +22,8 @@ eco1-trial is the revision ``tsurugi_pss_eco1``, the functional ECO on the
 block's release 1.4 database, whose record is eco1; its stage scripts are
 those of the commit named, but for the two edits that the record gives.
 Release run release-1.5 rebuilt the block alone; its record is
-release-1.5.
+release-1.5. Release run release-1.6 signed off and packed release 1.5's
+layout in a checkout of its own release commit; its record is release-1.6.
 
 ================= ======= ================== ======== ======== ========= ======== ======= ==================
 run               commit  stage reached      WNS (ps) TNS (ps) hold (ps) overflow DRC     area (um2)
@@ -48,4 +49,5 @@ release-1.4       6bbb32c release, sign-off  +16.7    0        +0.2      0      
 release-1.4 3lane 6bbb32c release, sign-off  +21.9    0        +7.5      0        0       23,924 with macros
 eco1-trial        905be2d ECO, sign-off      +16.8    0        +6.4      0        0       20,781 with macros
 release-1.5       f6835a0 release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
+release-1.6       87d0909 release, sign-off  +16.7    0        +0.2      0        0       20,762 with macros
 ================= ======= ================== ======== ======== ========= ======== ======= ==================

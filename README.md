@@ -11,33 +11,34 @@ SRAM macros.
 
 ![Placement of run fifth-pass](runs/fifth-pass-placement.png)
 
-Release 1.5 releases the two-lane block `tsurugi_pss` again with its
-layout unchanged and its documents corrected to the block as built (the
-sample port's hold-offs, reset and report timing, and where the root clock
-gates sit). The release commit is `f6835a0`, and the release run
-release-1.5 rebuilt the block from synthesis to `make release` in one clean
-checkout of it, with an empty build folder and the lock folder in place
-before the first command, at eight threads (run record release-1.5). The
-three-lane derivative `tsurugi_pss_3lane` stays as release 1.4 released it:
-its synthesized netlist is byte-identical to release 1.4's, and it was not
-laid out again. The hand-off views are in `handoff/` (the block's) and
+Release 1.6 releases the two-lane block `tsurugi_pss` again with its
+layout unchanged and two passages of its documents corrected to the block
+as built (the input ring's hold-offs stop only the pairs of a SAMPLES
+packet). The release commit is `87d0909`. No stage input differs from
+release 1.5's, so the release run release-1.6 signed off and packed release
+1.5's layout in a clean checkout of it, whose build folder was a copy of run
+release-1.5's and in which make ran no stage again, with the lock folder in
+place before the first command, at eight threads (run record release-1.6); run
+release-1.5 had rebuilt that layout from synthesis in an empty build
+folder. The three-lane derivative `tsurugi_pss_3lane` stays as release 1.4
+released it. The hand-off views are in `handoff/` (the block's) and
 `handoff/tsurugi_pss_3lane/` (the derivative's), with `handoff/MANIFEST.rst`
 naming both archives and their checksums, and the integration notes
 (`doc/integration.rst`) say how the chip level joins each.
-`doc/release-notes.rst` lists what changed since release 1.4.
+`doc/release-notes.rst` lists what changed since release 1.5.
 
 | design | release | sign-off | own checks | status |
 |---|---|---|---|---|
-| `tsurugi_pss` (block) | 1.5, commit `f6835a0`, run release-1.5 | `make signoff`: `SIGNOFF PASS`, 30 passed, lock and rebuilt included; `--release`: `SIGNOFF PASS`, 31 passed, nothing open | all pass | **signed off** |
+| `tsurugi_pss` (block) | 1.6, commit `87d0909`, run release-1.6 | `make signoff`: `SIGNOFF PASS`, 30 passed, lock and rebuilt included; `--release`: `SIGNOFF PASS`, 31 passed, nothing open | all pass | **signed off** |
 | `tsurugi_pss_3lane` (derivative) | 1.4, commit `6bbb32c`, run release-1.4 | `make signoff-3lane`: `SIGNOFF FAIL`, 29 passed, rebuilt failed on release 1.3's committed views; rerun with this layout's views: `SIGNOFF PASS`, 31 passed; `--release`: `SIGNOFF FAIL`, 30 passed, faults failed because its clock report misses | clock report missed: 37.9 ps against 30 ps | **not signed off** |
 | `tsurugi_pss_eco1` (revision) | not released | trial run eco1-trial: `SIGNOFF FAIL`, 26 passed (see below) | all pass in the trial | **not signed off** |
 
 **The block** is the layout of run fifth-pass, unchanged since release 1.1.
 In release run release-1.5 its synthesized netlist came out byte-identical
 to release 1.4's, and its final netlist, LEF, Liberty files, supply netlist
-and strap list have the SHA-256 that release 1.4's manifest gives. It was
-signed off again with the same figures. The RTL was frozen at commit `10b7c59`
-and stands at commit `f52b0dc`, whose one change registers the accumulator
+and strap list have the SHA-256 that release 1.4's manifest gives. Release
+run release-1.6 signed off that layout again with the same figures. The RTL
+was frozen at commit `10b7c59` and stands at commit `f52b0dc`, whose one change registers the accumulator
 slice's offset field select one-hot a stage ahead of the sum (place-trial
 and third-pass records); later commits changed comments and added defines
 that leave its netlist unchanged. The defines `TSURUGI_PSS_LANES` and
@@ -103,7 +104,7 @@ CI, with `make eco-3lane` and `make signoff-3lane`.
 
 The revision `tsurugi_pss_eco1` is the block with the 32-occasion function
 (CONFIG bits 4:0 hold the occasion count minus one), made as an ECO on the
-block's released layout. It is **not released**, and release 1.5 does not
+block's released layout. It is **not released**, and release 1.6 does not
 include it. It builds beside the block under its own name, design description
 (`designs/tsurugi_pss_eco1.json`, which sets `TSURUGI_PSS_OCCASION_BITS` to
 5), flow settings (`flow/tsurugi_pss_eco1.mk`), sign-off configuration
@@ -153,7 +154,8 @@ row says otherwise. The stage scripts of that run are those of commit
 `6f41424`, and its views and release scripts those of commit `c5fa45a`.
 The release runs of releases 1.1 to 1.5 rebuilt it from the scripts of
 their release commits and gave the same figures (release 1.5: commit
-`f6835a0`, run release-1.5).
+`f6835a0`, run release-1.5), and release run release-1.6 signed off
+release 1.5's layout again at commit `87d0909`.
 
 | target | limit | result | run, commit |
 |---|---|---|---|
